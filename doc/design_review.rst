@@ -1,0 +1,149 @@
+Fluteon-XLAT design review
+==========================
+
+The plan was reviewed against the requirements before design work began,
+and again in a second round on the plan and the requirements alone. Each
+row gives the case that failed on the plan as it then stood, its
+severity, the change now in the plan or the specification, and the test or
+run that covers it. Bench runs are named by their ``+test`` plusarg.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Back-to-back 128-byte packets: the next packet refilled the header window before the head of the previous one was built, so it left with the next packet's fields.
+     - high
+     - The parser copies every field that later stages need into a per-packet record when the window is complete.
+     - ``formats`` (back-to-back packets that differ in every inner field and length), ``workload``
+   * - O2
+     - The adjusted TCP or UDP checksum never reached the output, so every translated packet kept its IPv6 checksum.
+     - high
+     - The patch stage writes the adjusted checksum into its lane in the stripped stream; a UDP result of zero is sent as 0xFFFF.
+     - every run: the model recomputes each translated L4 checksum; ``formats`` has a UDP case whose update gives zero
+   * - O3
+     - A destination outside 64:ff9b::/96, an inner IPv4 packet, extension headers and a hop limit of 1 were translated.
+     - high
+     - The translation conditions are listed with one reason code each.
+     - ``exceptions`` (one packet per reason code, interleaved with translated packets)
+   * - O4
+     - The head needed a third variable shift, and the template length could not locate the fields to patch.
+     - medium
+     - The strip aligner removes *S* − 20 bytes so the IPv4 header lands in bytes 0 to 19, and the context carries the offset *O* of the template's IPv4 header.
+     - ``formats`` (templates with and without a VLAN tag, 8-, 12- and 16-byte GTP-U headers)
+   * - O5
+     - Payload reads waited for the head, giving a bubble in every packet or a longer latency.
+     - medium
+     - Strip reads start from the packet's first kept beat as soon as the hit is known; only the insert aligner waits for the template.
+     - ``workload`` (``latency_cycles``, ``ingress_gbps`` and the egress bubble check)
+   * - O6
+     - Small window sizes turned common uplink traffic into exceptions.
+     - high
+     - The checksum is taken from the stream, so the window holds only up to the inner IPv6 header (byte 122 at most); the window is 128, 144 or 160 bytes.
+     - ``formats`` (all eight outer formats at 128 bytes)
+   * - O7
+     - The head queue was sized for 11 cycles of latency and ran at 86% of line rate at 15.
+     - medium
+     - Six entries, derived from the 15-cycle limit in the plan's head-queue depth section.
+     - ``workload`` at full rate
+   * - O8
+     - The IPv4 Identification, DF and UDP zero-checksum rules were unstated.
+     - low
+     - The interface states them after IP/ICMP Translation Algorithm, section 5.1.
+     - every run: the model checks each IPv4 header field; ``formats`` has DF on both sides of 1,260 bytes
+   * - O9
+     - A lookup launched by cycle count hashed a stale TEID after an ingress gap.
+     - low
+     - The lookup starts in the cycle after the TEID beat is captured.
+     - ``random`` (gaps before and after the TEID beat)
+   * - L1
+     - Installing a tunnel over several transfers let packets hit a half-written entry.
+     - high
+     - An entry write carries tag and context and writes both in one slot; a template length above 64 is refused with ``apb_pslverr``.
+     - ``tables`` (install, change and remove a live tunnel under back-to-back traffic; refused writes)
+   * - L2
+     - Synchronous reset could not reach flip-flops behind a closed clock gate.
+     - high
+     - Every clock gate is open while its domain is in reset, and the minimum reset length covers the gate's latch.
+     - ``reset_both`` from a random start; the four-state run in which no control output is unknown after reset
+   * - L3
+     - ``presetn`` in mid-transfer corrupted the staged access.
+     - medium
+     - The ``clk`` side copies address, direction and data when it first sees the request, so the access completes whole or not at all.
+     - ``reset_apb`` (``presetn`` in each cycle of the handshake, during the tag clear too)
+   * - L4
+     - The registered ready took a beat at the edge where the reset took hold.
+     - medium
+     - The ready outputs are forced low by the synchronized reset.
+     - ``reset_clk`` (``rst_n`` with ``s_axis_tvalid`` high in every phase of a packet, an access in the first cycle after)
+   * - B1
+     - One M8 and M9 strap per bump row and column could not hold the drop limit.
+     - high
+     - M8 and M9 straps of both nets alternate at about 10 um per net, with extra straps around the keep-out, and an early drop analysis at the first placement.
+     - early drop analysis at placement; the sign-off drop analysis on every routed layout
+   * - B2
+     - M9 straps through a bump column shorted the rails, and one crossed the monitor's footprint.
+     - medium
+     - A bump connects only to its own net's straps under its footprint, and no M9 of the block lies under the monitor's footprint.
+     - the grid and LVS checks; the floorplan check of the monitor's footprint
+   * - B3
+     - Template macros stacked beside the keep-out walled off the datapath.
+     - medium
+     - The template macros form a mirrored pair along the north edge, east of x = 160 um and above y = 110 um.
+     - the floorplan check; the congestion map at the first global route
+   * - B4
+     - Macro clock skew and the hold buffers for 1,824 macro inputs were not budgeted.
+     - medium
+     - The macro clock pins join the register tree after it is built, and the cells are counted after the first tree and hold repair.
+     - cell counts at synthesis, placement and after hold repair, in the run records
+   * - B5
+     - The tag-to-context budget left out on-chip variation.
+     - low
+     - The plan states the derated budget and keeps the hit wire under about 100 um.
+     - the slack of that path at placement and at sign-off, reported on its own
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The first fragment of an outer IPv4 packet (MF set, offset 0) passed every rule and left with a length that its fragments could never match.
+     - high
+     - An outer IPv4 header with MF set or a non-zero fragment offset is an exception with the code ``OUTER_FRAGMENT``.
+     - ``exceptions`` (a first outer fragment of a 1,516-byte datagram, and a later fragment)
+   * - R2
+     - After ``presetn``, the acknowledge of an access copied before the reset completed a new access that was never carried out.
+     - high
+     - The ``clk`` side sends a busy level with its acknowledge, and the APB slave starts a request only when both are low.
+     - ``reset_apb`` (entry write waiting for the tag clear, ``presetn``, then a second write and a read)
+   * - R3
+     - Two ways holding the same TEID both enabled their context, and a one-hot select returned the OR of both words.
+     - medium
+     - The lowest hitting way wins; the priority acts on the registered hit vector, behind the tag-to-context path.
+     - ``tables`` (the same TEID in two ways of one set)
+   * - R4
+     - ``rst_n`` in mid-packet left both streams without packet boundaries.
+     - medium
+     - The interface states the rule: the sender resumes at a packet start and the receiver discards an unfinished packet.
+     - ``reset_clk``
+   * - R5
+     - A 64-bit counter could be read torn through the 32-bit port.
+     - medium
+     - A read of the low word copies the high word into a snapshot, which the next high-word read returns; counters can be preset so that a test reaches the carry.
+     - ``registers`` (a counter preset just below a carry, read under full-rate traffic)

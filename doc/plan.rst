@@ -1,0 +1,414 @@
+Fluteon-XLAT plan
+=================
+
+Fluteon-XLAT is one uplink slice of the gateway ASIC. It takes GTP-U packets
+from the parser at 256 Gb/s, removes the outer Ethernet, IP, UDP and GTP-U
+headers, translates the inner IPv6 header to IPv4, puts a new outer header
+from a per-tunnel template in front and hands the packet to the traffic
+manager. The block is the flat level ``xlat``, closed on ASAP7 at 1.0 GHz at
+the slow corner with its own power grid. What is seen at the ports and
+registers is specified in the interface document (Fluteon-XLAT interface);
+this page is the design behind it.
+
+Units
+-----
+
+Each packet takes two paths. Its first four beats are copied into the header
+window, where the parser finds the fields, and every beat is written to the
+payload FIFO. The header path decides the packet and builds its head: the
+lookup result, the IPv4 header, the checksum delta and the patched template.
+The payload path reads the packet back from the FIFO, strips the outer
+headers and the IPv6 header, writes the IPv4 header and checksum into the
+stream and puts the template in front.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+   * - ``xlat_ingress``
+     - registers the port, masks bytes by keep, counts beats, drives the registered ready and admits a packet start only with a head-queue credit and four cycles after the previous start
+   * - ``xlat_parser``
+     - fills the header window, launches the lookup on the beat holding the TEID, classifies the packet and writes its record into a two-entry record queue
+   * - ``xlat_lookup``
+     - hashes the TEID, reads the four tag ways, compares them in the tag read's own cycle, reads the hit way's context and then the template; runs the tag clear and gives free slots to table operations
+   * - ``xlat_head_builder``
+     - joins each record with its lookup result, decides the reason code, numbers translated packets and writes the strip descriptor
+   * - ``xlat_translator``
+     - builds the inner IPv4 header with its checksum, and the L4 checksum delta
+   * - ``xlat_encapsulator``
+     - patches the template: lengths, DSCP, outer IPv4 checksum, UDP checksum and TEID
+   * - ``xlat_head_queue``
+     - holds six heads until the packet's last egress beat is formed, and returns their credits
+   * - ``xlat_payload_fifo``
+     - 64 beats in four 64x64 register files, with each beat's last flag and byte count in flip-flops
+   * - ``xlat_strip_aligner``
+     - reads a packet from its first kept beat and shifts it so that the L4 header starts at byte 20
+   * - ``xlat_patch``
+     - writes the IPv4 header into bytes 0 to 19 of the first stripped beat and the adjusted L4 checksum into its lane
+   * - ``xlat_insert_aligner``
+     - shifts the stream by the template length and merges the template in front, with no bubble between packets
+   * - ``xlat_egress``
+     - output register and skid buffer
+   * - ``xlat_apb_slave``
+     - APB slave in the ``pclk`` domain and the ``pclk`` half of the handshake
+   * - ``xlat_register_file``
+     - the ``clk`` half of the handshake, staging, control, status, counters and table operations
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``xlat_tag_ram``, ``xlat_context_ram``, ``xlat_template_ram``,
+``xlat_payload_ram``, ``xlat_clock_gate``, ``xlat_sync`` and
+``xlat_reset_sync``.
+
+Cycle plan
+----------
+
+Edge E\ *k* captures ingress beat *k* in the ingress register. The worst
+case is an outer IPv6 header, whose TEID lies in beat 2. The table gives the
+edge at which each result is captured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Header path
+     - Payload path
+   * - E0 to E3
+     - beats 0 to 3 in the ingress register; the TEID beat at E2 opens the lookup's slot
+     - each beat written to the FIFO one edge later
+   * - E3
+     - hashed set captured by the tag macros
+     -
+   * - E4
+     - parity, compare and way select done; hit vector registered and the hitting ways' context read captured; window complete
+     -
+   * - E5
+     - record captured; context selected, template read captured
+     -
+   * - E6
+     - template registered
+     - record and hit joined, strip descriptor written
+   * - E7
+     - record and template joined for the head
+     - first FIFO read captured by the register files
+   * - E8
+     - translator and encapsulator stage 1 (field extract, sums)
+     - first read beat registered
+   * - E9
+     - translator and encapsulator stage 2 (checksums, patch); head written to the queue
+     - second read beat registered, the first moved on
+   * - E10
+     -
+     - first stripped beat formed
+   * - E11
+     -
+     - IPv4 header and L4 checksum written into the stripped stream
+   * - E12
+     -
+     - insert aligner merges template and stream
+   * - E13
+     -
+     - first egress beat in the output register
+
+The receiver takes that beat at E14, which gives 14 cycles from the first
+ingress beat to the first egress beat, against the limit of 15. The spare
+cycle is for a stage that closure may add to an aligner or a checksum
+tree. The three reads cannot be spread out, because each address comes
+from the previous read, and the payload read starts as soon as the hit is
+known, without waiting for the template. A packet behind an outer IPv4
+header launches its lookup at E1 and waits one cycle longer for its
+record, so its timing is the same from E5 on.
+
+Header window and record
+------------------------
+
+The window holds ``HEADER_WINDOW_BYTES`` / 32 beats, four at the planned 128
+bytes. Each beat is written masked by its keep, and the beats after a
+packet's last beat are cleared, so the checks read zeros beyond the end.
+The record is taken at the edge after the window is complete or the packet
+has ended, so the next packet can refill the window at once. The record
+holds every field that the later stages need: the reason code from the
+parser's checks, the strip offset *S*, whether a lookup was launched, the
+inner traffic class, payload length, next header and hop limit, the low 32
+bits of the destination, the one's complement sum of the sixteen address
+words, the FIFO address of the packet's first beat and the ingress user
+field. The sum is taken here so that the 256 address bits need not travel
+further.
+
+Every accepted format ends its inner header by byte 122, so a window of 128
+bytes holds every translatable header, and no packet fails for its header
+length. A window of 144 or 160 bytes only delays the record for long
+packets, so the parameter stays at 128.
+
+Lookup and slots
+----------------
+
+The lookup starts in the cycle after the TEID beat is captured. That cycle
+is the lookup's slot. In it the set is presented to the four tag macros.
+In the next cycle the tag words are checked for parity, compared and
+reduced to a hit vector, which enables the context macro of each hitting
+way; the set is the context address. In the cycle after that the context
+word of the lowest hitting way is selected from the registered hit vector,
+and its template index addresses the two template macros. The priority
+sits behind the register, so it stays out of the tag-to-context enable
+path. The template is registered one cycle later.
+
+Packet starts are at least four cycles apart, so at least three of every
+four cycles carry no lookup. A table operation from the register file
+takes the first such cycle as its slot and reaches the tag macros, the
+context macros and the template macros at the same offsets from it as a
+lookup would. After ``rst_n`` the lookup writes set 0 to 255 of all four
+tag macros with zero words (valid clear, parity even), one set a cycle.
+
+Each lookup result stays in its registers until the next lookup replaces
+it. The next lookup's slot comes at least two cycles after the previous
+packet's last beat, which is after the previous record is joined, so no
+queue is needed for the 600 bits of a lookup result. An assertion in the
+head builder checks this.
+
+Head
+----
+
+The head builder takes the oldest record in two steps. As soon as the
+record and its hit vector are present (a record without a launched lookup
+needs none), it fixes the reason code (``BYPASS`` first, then the parser's code, then
+``LOOKUP_MISS``), counts the decision and writes the strip descriptor:
+the first FIFO address, the number of whole beats to skip and the byte
+shift. For a translated packet the skip is ``(S - 20) / 32`` beats and the
+shift ``(S - 20) mod 32`` bytes. An exception is read from its first beat
+with no shift, no template and no patch. In the second step, once the
+template is registered (at once for an exception), the record, context and
+template are passed to the translator and the encapsulator, and the
+record leaves the queue.
+
+The translator and the encapsulator run side by side for two cycles and
+write one head: the inner IPv4 header, the L4 checksum delta and lane, the
+template length, the 64 patched template bytes and the egress user field.
+The outer header checksum is recomputed over the 20 extracted bytes, with
+*O* even so that only 15 offsets need a multiplexer.
+
+Head-queue depth
+~~~~~~~~~~~~~~~~
+
+A packet holds its head-queue entry from the acceptance of its first beat
+until its last egress beat is formed. At the latency limit of 15 cycles,
+a 128-byte packet's last beat is formed 15 + 3 = 18 cycles after its start,
+the credit reaches the ingress counter one cycle later and the registered
+ready needs one more. A start is admitted at most every four cycles, so
+the entry is held over ceil((18 + 2) / 4) = 5 start intervals, and the
+sixth entry is the one being admitted. The queue therefore has six
+entries, which sustains one start every four cycles even when closure
+uses the spare cycles.
+
+Payload path
+------------
+
+The FIFO is written from the ingress register, one beat a cycle, and stores
+each beat's last flag and byte count in flip-flops. Ready falls when fewer
+than three beats are free, which covers the beat in the ingress register
+and the one that the registered ready may still admit.
+
+The strip aligner takes one descriptor at a time. It starts reading at the
+first FIFO address plus the skip, and continues to the beat marked last;
+the skipped beats are released at once. The read pointer therefore jumps
+over the outer headers, so the payload read does not wait for the head.
+With a shift *A* > 0, stripped beat *i* takes bytes *A* to 31 of read beat
+*i* and bytes 0 to *A* − 1 of read beat *i* + 1; the last stripped beat is
+formed from the last read beat alone when bytes remain. With no shift each
+read beat passes through. The byte counts follow from the last beat's
+count.
+
+The patch stage overwrites bytes 0 to 19 of stripped beat 0 with the IPv4
+header and replaces the L4 checksum *C* in its lane (bytes 26 and 27 of
+beat 0 for UDP, bytes 4 and 5 of beat 1 for TCP) by
+``~(~C + D)`` in one's complement, where *D* is the head's delta, with
+0x0000 sent as 0xFFFF for UDP.
+
+The insert aligner forms egress beat *j* from byte position 32\ *j*: bytes
+below *T* come from the template, and byte *p* at or above *T* is stream
+byte *p* − *T*. It consumes a stripped beat whenever it needs the next one,
+and forms a last beat from the carry alone when the stream's last bytes
+spill over. Because the strip removes *S* − 20 ≥ 70 bytes and *T* ≤ 64, a
+translated packet never needs more egress beats than it had ingress beats.
+
+Every stage holds its data with a valid bit and moves when the next stage
+can take it. The egress keeps an output register and a skid register, and
+its ready towards the insert aligner is a flip-flop, so ``m_axis_tready``
+drives only the skid buffer's control.
+
+Registers and the clock-domain handshake
+----------------------------------------
+
+The APB slave registers address, direction and write data at the start of
+an access and raises a request. The request crosses to ``clk`` through a
+two-flop synchronizer. The register file copies address, direction and
+data into its own flip-flops in the cycle in which it first sees the
+request, carries out the access (a register access in one cycle, a table
+operation when it has a slot and its read data), holds the read data and
+error flag and raises the acknowledge. The APB slave ends the access when
+it sees the acknowledge, drops the request and waits for the acknowledge
+to fall. The register file also sends a busy level, high from the copy
+until the acknowledge falls. The APB slave starts a new request only when
+both the synchronized busy and acknowledge are low. This is a four-phase
+handshake in which the fields are stable while they are read, so each
+crossing is either a synchronizer or data qualified by one.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Every ``clk`` flip-flop that holds state is cleared: streams, queues, FIFO pointers, staging, control, counters and the identification counter. Packets in flight are lost. After release the tag clear runs for 256 cycles, with ``s_axis_tready`` low and table operations held. A request that the APB slave is still holding is copied again and carried out after the clear.
+   * - ``presetn`` alone
+     - The APB slave returns to idle with ``apb_pready`` low. The ``clk`` side finishes any access that it has copied, and raises and drops its acknowledge by itself. Traffic is not affected.
+   * - both together
+     - Both of the above. With the register file idle after ``rst_n``, the APB slave can start as soon as its own reset ends.
+
+Every other flip-flop takes its reset synchronously from its domain's
+synchronizer, because the kit's scan flip-flops have no asynchronous
+reset. Every clock gate is open while its domain is in reset, so the
+reset reaches the flip-flops behind it. A reset must reach the second
+stage of its synchronizer (2 cycles) and must then be seen at one more
+edge by every flip-flop and clock-gate latch (1 cycle), and the
+synchronizers of the handshake need two more cycles to settle on true
+values, which gives the minimum of 4 cycles of the domain's own clock.
+The synchronizer flip-flops themselves are not reset.
+
+Clocks, clock gating and test
+-----------------------------
+
+The ``clk`` tree serves about 10,000 flip-flops and all 14 macros. The
+macros' clock pins are joined to the register tree after it is built, so
+that they are not clocked ahead of the flip-flops that drive them.
+Register banks with an enable (window beats, record and head-queue
+entries, pipeline stages, staging and counters) sit behind
+``xlat_clock_gate``, which holds the kit's ICG cell with ``scan_en`` as its
+test enable. In test, ``scan_mode`` selects each port reset directly.
+Eight scan chains shift at 100 MHz, seven on ``clk`` and one on ``pclk``.
+No chain crosses a domain or ends on a synchronizer's first stage.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macros
+     - Word
+     - Address
+   * - tag
+     - 4 x ``fakeram7_256x34``, one per way
+     - parity, valid, TEID
+     - set
+   * - context
+     - 4 x ``fakeram_256x128``, one per way
+     - IPv4 source, new TEID, DSCP, template index, *T*, *O*
+     - set; only hitting ways are enabled
+   * - template
+     - 2 x ``fakeram7_64x256``
+     - bytes 0 to 31 and 32 to 63 of a template
+     - template index
+   * - payload
+     - 4 x ``fakeregfile_64x64``
+     - 64 bits of a beat each
+     - FIFO pointers
+
+The kit has only a typical timing view of each macro, so every figure that
+rests on it is an estimate, and the macros carry a 10% derate. The kit
+ships no usable simulation model for ``fakeram7_64x256`` or
+``fakeregfile_64x64``, and its models of the others OR each write into the
+old word, so the testbench uses models of its own for all four. A register
+file's read data holds while its read enable is low. Gate simulation starts
+from random memory, so nothing relies on a cleared macro except the tags,
+which are cleared.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 3:2, long side west to east, sized so
+that cells and macros fill 48% of the core. The first estimate is 7,000
+um\ :sup:`2` of cells and 11,170 um\ :sup:`2` of macros (4 x 375 + 4 x 1,404
++ 2 x 1,556 + 4 x 234), which gives 37,850 um\ :sup:`2`, about 240 x 160
+um. The floorplan script recomputes the size from the synthesized netlist
+and the outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Content
+   * - north-west
+     - tag macros in a row of two mirrored pairs, pins facing the channels that hold the hash, parity and compare
+   * - north centre
+     - context macros as two mirrored pairs, west of x = 155 um, the nearer pair driven from the nearer tags
+   * - north-east
+     - template macros as a mirrored pair along the north edge, east of x = 160 um and above y = 110 um, with the encapsulator and head queue in their channel
+   * - west
+     - ingress, header window and parser, next to the ingress pins
+   * - south-west
+     - payload FIFO register files, flush with the south edge
+   * - middle
+     - strip aligner, then the insert aligner around the keep-out, then egress at the east edge
+   * - south centre
+     - register file and APB slave, next to the APB, clock and scan pins
+
+Macros are placed R0 or MY only, so that pins stay on M4 and face their
+logic. The process monitor takes a keep-out from (162.5, 62.5) to (187.5,
+87.5) um, measured from the die's lower-left corner, with no cells and no
+routing on M1 to M7. It lies where the insert aligner runs, so the
+256-bit datapath passes above and below it, and the aligners get
+placement density screens rather than more area.
+
+Power grid
+----------
+
+Bump sites lie on a 50 um array at (25 + 50\ *i*, 25 + 50\ *j*) um. A site
+is VDD where *i* + *j* is even and VSS where it is odd. Each bump reaches
+the block over a 20 x 20 um footprint and connects only to the M9 straps of
+its own net that cross it. The site at (175, 75) feeds the monitor, so no
+M9 of this block lies under its footprint, and VDD loses a feed where the
+datapath draws most. M8 and M9 straps of both nets alternate at about 10
+um per net, so every bump finds several straps of its net. Below them the
+grid has M1 and M2 rails, M5 and M6 straps, M7 straps to reach M8, and
+extra straps around the keep-out towards the four nearest VDD sites.
+
+The drop limit is 3% per rail at 1.25 times the workload's power, which is
+2.4% at the workload's own power because static drop is linear in current.
+For the analysis each ``fakeram_256x128`` and ``fakeram7_64x256`` counts 3
+mW and each ``fakeram7_256x34`` and ``fakeregfile_64x64`` 1.5 mW, 30 mW in
+all. The feed points are where a net's M9 straps cross its bump
+footprints, and nowhere else. The first placement gets an early drop
+analysis from these feeds.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - ingress port to first register
+     - 1000 − 400 − 30 = 570 ps, less the port buffer
+   * - last register to egress port
+     - 1000 − 500 − 30 = 470 ps, from the output flip-flop
+   * - tag macro output to context macro enable
+     - 1000 − 240 (218 ps derated by 10%) − 55 (setup derated) − 30 − 20 (skew) = 655 ps, about 620 ps of nominal logic and wire after the 5% late derate
+   * - crossings and asynchronous resets
+     - 1 ns maximum delay, no hold check
+   * - APB ports
+     - 10 ns − 4 ns outside
+
+The tag outputs sit at the pin edge of each tag macro and the context
+enables at the pin edge of each context macro, so the macros of one way are
+placed with their pin edges facing across a channel and the hit wire stays
+under about 100 um. Each macro input needs about 50 ps of hold at every
+corner, so the 1,824 macro inputs and scan shift can take several thousand
+hold buffers. They count in the placed cells, so cells are counted at
+synthesis, after placement and after the first tree and hold repair. LVT
+is the main flavour, and SLVT is kept under 25% of cells, for repair only.
