@@ -1,0 +1,547 @@
+# Floorplan and scan target check
+
+set failures 0
+set checks 0
+
+# Run one check and print its verdict
+# A body that throws an error counts as a failure, so a check that cannot run never passes.
+proc check {name body} {
+    incr ::checks
+    if {[catch {uplevel 1 $body} result]} {
+        set result [list 0 "could not run: $result"]
+    }
+    lassign $result passed detail
+    if {$passed} {
+        puts [format "PASS  %-22s %s" $name $detail]
+    } else {
+        puts [format "FAIL  %-22s %s" $name $detail]
+        incr ::failures
+    }
+}
+
+proc finish {} {
+    puts "$::checks checks, $::failures failed"
+    exit [expr {$::failures ? 1 : 0}]
+}
+
+proc um {value} { expr {$value / double($::dbu)} }
+
+proc overlaps {xlo ylo xhi yhi box} {
+    lassign $box bxlo bylo bxhi byhi
+    expr {$xlo < $bxhi && $xhi > $bxlo && $ylo < $byhi && $yhi > $bylo}
+}
+
+proc first_few {names} {
+    set shown [lrange $names 0 4]
+    if {[llength $names] > 5} { lappend shown "and [expr {[llength $names] - 5}] more" }
+    join $shown ", "
+}
+
+# Collect {layer xlo ylo xhi yhi} of every routed shape on a regular net
+proc wire_shapes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set shapes {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set previous {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch -- $opcode \
+            $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
+                set layer [$decoder getLayer]
+                set previous {}
+            } $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
+                set point [lrange [$decoder getPoint] 0 1]
+                if {[llength $previous]} {
+                    set half [expr {[$layer getWidth] / 2}]
+                    lassign $previous x0 y0
+                    lassign $point x1 y1
+                    lappend shapes [list [$layer getName] \
+                        [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+                        [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
+                }
+                set previous $point
+            } $odb::dbWireDecoder_TECH_VIA - $odb::dbWireDecoder_VIA {
+                set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+                lassign $previous x y
+                foreach side [list [$via getBottomLayer] [$via getTopLayer]] {
+                    lappend shapes [list [$side getName] $x $y $x $y]
+                }
+                set layer [$decoder getLayer]
+            } $odb::dbWireDecoder_RECT {
+                lassign $previous x y
+                lassign [$decoder getRect] dxlo dylo dxhi dyhi
+                lappend shapes [list [$layer getName] [expr {$x + $dxlo}] [expr {$y + $dylo}] [expr {$x + $dxhi}] [expr {$y + $dyhi}]]
+            }
+    }
+    return $shapes
+}
+
+# Collect {net layer xlo ylo xhi yhi} of every special wire and via
+proc special_shapes {block} {
+    set shapes {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} { set via [$box getBlockVia] }
+                    foreach side [list [$via getBottomLayer] [$via getTopLayer]] {
+                        lappend shapes [list [$net getName] [$side getName] {*}$corners]
+                    }
+                } else {
+                    lappend shapes [list [$net getName] [[$box getTechLayer] getName] {*}$corners]
+                }
+            }
+        }
+    }
+    return $shapes
+}
+
+# Follow a net back through buffers, inverters and clock gates to a port or a register
+proc source_of {net} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        if {$net eq "NULL"} { return "unconnected" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return "port [$bterm getName]" }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "undriven net [$net getName]" }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { lappend inputs $iterm }
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[llength $inputs] == 1} {
+            set net [[lindex $inputs 0] getNet]
+        } else {
+            return "cell [$driver getName]"
+        }
+    }
+    return "no end after 100 stages"
+}
+
+proc covers {box} {
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] xlo ylo xhi yhi
+    lassign $::keepout kxlo kylo kxhi kyhi
+    expr {$xlo <= $kxlo && $ylo <= $kylo && $xhi >= $kxhi && $yhi >= $kyhi}
+}
+
+# Find an instance by the name a chain file gives, with or without DEF escapes
+proc find_instance {block name} {
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name] [string map {\\[ [ \\] ]} $name]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} { return $inst }
+    }
+    return "NULL"
+}
+
+proc read_make_variable {text name} {
+    if {[regexp -line "^\\s*(?:export\\s+)?$name\\s*\[:?+\]?=\\s*(\\S+)" $text -> value]} { return $value }
+    return ""
+}
+
+# Read inputs
+if {![info exists ::env(FLOORPLAN_DEF)]} {
+    puts "FAIL  inputs                 FLOORPLAN_DEF is not set"
+    exit 1
+}
+if {[info exists ::env(PLATFORM_DIR)]} {
+    set platform_lef [file join $::env(PLATFORM_DIR) lef]
+} elseif {[info exists ::env(FLOW_HOME)]} {
+    set platform_lef [file join $::env(FLOW_HOME) platforms asap7 lef]
+} else {
+    puts "FAIL  inputs                 neither PLATFORM_DIR nor FLOW_HOME is set"
+    exit 1
+}
+set tech_lef [expr {[info exists ::env(TECH_LEF)] ? $::env(TECH_LEF) : "$platform_lef/asap7_tech_1x_201209.lef"}]
+if {[info exists ::env(SC_LEF)]} {
+    set cell_lefs $::env(SC_LEF)
+} else {
+    set cell_lefs [lmap flavour {L R SL} { file join $platform_lef asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
+}
+if {[info exists ::env(ADDITIONAL_LEFS)]} {
+    lappend cell_lefs {*}$::env(ADDITIONAL_LEFS)
+} else {
+    foreach macro {fakeram7_256x34 fakeram_256x128 fakeram7_64x256 fakeregfile_64x64} {
+        lappend cell_lefs [file join $platform_lef $macro.lef]
+    }
+}
+if {[info exists ::env(FLOW_CONFIG)]} {
+    set flow_config $::env(FLOW_CONFIG)
+} elseif {[info exists ::env(DESIGN_CONFIG)]} {
+    set flow_config $::env(DESIGN_CONFIG)
+} else {
+    set flow_config flow/config.mk
+}
+set scan_chains [expr {[info exists ::env(XLAT_SCAN_CHAINS)] ? $::env(XLAT_SCAN_CHAINS) : "build/flow/scan_chains.txt"}]
+set sync_pattern [expr {[info exists ::env(XLAT_SYNC_PATTERN)] ? $::env(XLAT_SYNC_PATTERN) : "*sync*"}]
+
+foreach file [list $tech_lef {*}$cell_lefs $::env(FLOORPLAN_DEF)] {
+    if {![file readable $file]} {
+        puts "FAIL  inputs                 cannot read $file"
+        exit 1
+    }
+}
+puts "reading LEF: [file tail $tech_lef] and [llength $cell_lefs] more"
+if {[catch {
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    puts "reading DEF: $::env(FLOORPLAN_DEF)"
+    read_def $::env(FLOORPLAN_DEF)
+} message]} {
+    puts "FAIL  inputs                 $message"
+    exit 1
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    puts "FAIL  inputs                 no design in $::env(FLOORPLAN_DEF)"
+    exit 1
+}
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Place the fixed regions in database units, from the die's lower-left corner
+proc region {xlo ylo xhi yhi} {
+    lmap value [list $xlo $ylo $xhi $yhi] offset [list [$::die xMin] [$::die yMin] [$::die xMin] [$::die yMin]] {
+        expr {round($value * $::dbu) + $offset}
+    }
+}
+set keepout [region 162.5 62.5 187.5 87.5]
+set monitor_bump [region 165 65 185 85]
+set signal_layers {M1 M2 M3 M4 M5 M6 M7}
+
+puts "checking [llength [$block getInsts]] instances in a [format %.2f [um [$die dx]]] x [format %.2f [um [$die dy]]] um die"
+
+# Check the outline
+check outline {
+    set ratio [expr {double([$die dx]) / [$die dy]}]
+    set detail [format "%.2f x %.2f um, %.3f:1 (3:2 within 0.1, west to east the long side)" [um [$die dx]] [um [$die dy]] $ratio]
+    list [expr {abs($ratio - 1.5) <= 0.1}] $detail
+}
+
+# Check the utilization setting
+check utilization_setting {
+    set handle [open $flow_config]
+    set config [read $handle]
+    close $handle
+    set utilization [read_make_variable $config CORE_UTILIZATION]
+    if {$utilization ne ""} {
+        list [expr {$utilization == 48}] "CORE_UTILIZATION = $utilization in $flow_config (48 wanted)"
+    } elseif {[read_make_variable $config CORE_AREA] ne ""} {
+        list 1 "CORE_AREA is given in $flow_config, so only the measured figure applies"
+    } else {
+        list 0 "$flow_config sets neither CORE_UTILIZATION nor CORE_AREA"
+    }
+}
+
+# Measure the utilization, with taps, fill and end caps left out
+# Allow 4 points either way, since scan flops and placement buffers come in after the core is sized at 48%.
+check utilization {
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [string match ENDCAP* [$master getType]]} continue
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    set percent [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    set detail [format "%.1f%% (48%% within 4 points): %.0f um2 of cells and %.0f um2 of macros over %.0f um2 of core" \
+        $percent $cell_area $macro_area $core_area]
+    list [expr {abs($percent - 48.0) <= 4.0}] $detail
+}
+
+# Check the keep-out for cells
+check keepout_cells {
+    set inside {}
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        if {[overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax] $keepout]} { lappend inside [$inst getName] }
+    }
+    list [expr {![llength $inside]}] [expr {[llength $inside] ? "[llength $inside] inside: [first_few $inside]" : "no cell inside (162.5, 62.5) to (187.5, 87.5) um"}]
+}
+
+# Check the keep-out blockages
+check keepout_blockages {
+    set placement 0
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft] && [covers [$blockage getBBox]]} { set placement 1 }
+    }
+    set missing $signal_layers
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[covers $box]} { set missing [lsearch -all -inline -not -exact $missing [[$box getTechLayer] getName]] }
+    }
+    set problems {}
+    if {!$placement} { lappend problems "no hard placement blockage" }
+    if {[llength $missing]} { lappend problems "no routing blockage on [join $missing {, }]" }
+    list [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "placement blockage and routing blockages on M1 to M7"}]
+}
+
+# Check the keep-out for metal on M1 to M7
+check keepout_metal {
+    set found {}
+    foreach shape [special_shapes $block] {
+        lassign $shape net layer xlo ylo xhi yhi
+        if {$layer in $signal_layers && [overlaps $xlo $ylo $xhi $yhi $keepout]} { lappend found "$net on $layer" }
+    }
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                if {$layer in $signal_layers && [overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax] $keepout]} {
+                    lappend found "pin [$bterm getName] on $layer"
+                }
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        foreach shape [wire_shapes $net] {
+            lassign $shape layer xlo ylo xhi yhi
+            if {$layer in $signal_layers && [overlaps $xlo $ylo $xhi $yhi $keepout]} { lappend found "[$net getName] on $layer" }
+        }
+    }
+    set found [lsort -unique $found]
+    list [expr {![llength $found]}] [expr {[llength $found] ? "[llength $found] shapes: [first_few $found]" : "no M1 to M7 shape inside"}]
+}
+
+# Check port sides
+check port_sides {
+    set wanted {s_axis_* west m_axis_* east apb_* south clk south rst_n south pclk south presetn south scan_* south}
+    set wrong {}
+    set counted 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set side ""
+        foreach {pattern edge} $wanted {
+            if {[string match $pattern $name]} { set side $edge; break }
+        }
+        if {$side eq ""} { lappend wrong "$name has no side"; continue }
+        set boxes {}
+        foreach bpin [$bterm getBPins] { lappend boxes {*}[$bpin getBoxes] }
+        if {![llength $boxes]} { lappend wrong "$name is not placed"; continue }
+        foreach box $boxes {
+            set gaps [dict create west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+                south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+            if {[dict get $gaps $side] != 0} {
+                set nearest [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+                lappend wrong "$name on $nearest"
+                break
+            }
+        }
+        incr counted
+    }
+    list [expr {![llength $wrong] && $counted}] [expr {[llength $wrong] ? "[llength $wrong] off their side: [first_few $wrong]" : "$counted ports on their sides"}]
+}
+
+# Check macro orientation
+check macro_orientation {
+    set wrong {}
+    set census [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        dict incr census [[$inst getMaster] getName]
+        if {[$inst getOrient] ni {R0 MY}} { lappend wrong "[$inst getName] [$inst getOrient]" }
+    }
+    set count [tcl::mathop::+ 0 {*}[dict values $census]]
+    list [expr {![llength $wrong] && $count}] [expr {[llength $wrong] ? "not R0 or MY: [first_few $wrong]" : "$count macros in R0 or MY"}]
+}
+
+# Count macros by master
+check macro_census {
+    set wanted {fakeram7_256x34 4 fakeram_256x128 4 fakeram7_64x256 2 fakeregfile_64x64 4}
+    set census [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { dict incr census [[$inst getMaster] getName] }
+    }
+    set passed [expr {[dict size $census] == [dict size $wanted]}]
+    foreach {master count} $wanted {
+        if {![dict exists $census $master] || [dict get $census $master] != $count} { set passed 0 }
+    }
+    list $passed [join [lmap {master count} $census { set _ "$count $master" }] ", "]
+}
+
+# Check signal routing layers
+check routing_layers {
+    set handle [open $flow_config]
+    set config [read $handle]
+    close $handle
+    set lowest [read_make_variable $config MIN_ROUTING_LAYER]
+    set highest [read_make_variable $config MAX_ROUTING_LAYER]
+    set problems {}
+    if {$lowest eq "" || $highest eq ""} {
+        lappend problems "$flow_config lacks MIN_ROUTING_LAYER or MAX_ROUTING_LAYER"
+    } elseif {$lowest ni $signal_layers || $highest ni $signal_layers || [lsearch $signal_layers $lowest] > [lsearch $signal_layers $highest]} {
+        lappend problems "$lowest to $highest is not within M1 to M7"
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ni $signal_layers} { lappend problems "pin [$bterm getName] on [[$box getTechLayer] getName]" }
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        foreach shape [wire_shapes $net] {
+            if {[lindex $shape 0] ni $signal_layers} { lappend problems "[$net getName] on [lindex $shape 0]"; break }
+        }
+    }
+    list [expr {![llength $problems]}] [expr {[llength $problems] ? [first_few $problems] : "signals on $lowest to $highest"}]
+}
+
+# Check M9 under the monitor bump
+check monitor_bump_m9 {
+    set found {}
+    foreach shape [special_shapes $block] {
+        lassign $shape net layer xlo ylo xhi yhi
+        if {$layer eq "M9" && [overlaps $xlo $ylo $xhi $yhi $monitor_bump]} { lappend found $net }
+    }
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq "M9" && [overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax] $monitor_bump]} {
+                    lappend found "pin [$bterm getName]"
+                }
+            }
+        }
+    }
+    list [expr {![llength $found]}] [expr {[llength $found] ? "[llength $found] M9 shapes under (165, 65) to (185, 85) um: [first_few [lsort -unique $found]]" : "no M9 under (165, 65) to (185, 85) um"}]
+}
+
+# Read the scan chains
+puts "reading scan chains: $scan_chains"
+set chains [dict create]
+check scan_chain_file {
+    set handle [open $scan_chains]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set current ""
+    set unparsed {}
+    foreach line $lines {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[regexp {^chain\s+(\d+)\s+clock\s+(\S+)\s+length\s+(\d+)$} $line -> number clock length]} {
+            if {[dict exists $chains $number]} { lappend unparsed "chain $number twice" }
+            set current $number
+            dict set chains $number [dict create clock $clock length $length flops {}]
+        } elseif {$current ne "" && [regexp {^chain\s} $line] == 0} {
+            dict with chains $current { lappend flops {*}$line }
+        } else {
+            lappend unparsed $line
+        }
+    }
+    list [expr {![llength $unparsed] && [dict size $chains]}] \
+        [expr {[llength $unparsed] ? "unparsed: [first_few $unparsed]" : "[dict size $chains] chains"}]
+}
+
+# Check chain count and clocks
+check scan_chain_clocks {
+    set clocks [dict create]
+    dict for {number chain} $chains { dict lappend clocks [dict get $chain clock] $number }
+    set on_clk [expr {[dict exists $clocks clk] ? [llength [dict get $clocks clk]] : 0}]
+    set on_pclk [expr {[dict exists $clocks pclk] ? [llength [dict get $clocks pclk]] : 0}]
+    set numbers [lsort -integer [dict keys $chains]]
+    set detail "[dict size $chains] chains, $on_clk on clk and $on_pclk on pclk (8 wanted: 7 and 1), numbered [join $numbers {, }]"
+    list [expr {[dict size $chains] == 8 && $on_clk == 7 && $on_pclk == 1 && $numbers eq {0 1 2 3 4 5 6 7}}] $detail
+}
+
+# Check the pclk chain against the constraints
+# The constraints time scan_in[7] and scan_out[7] on pclk, so the pclk chain must be number 7.
+check scan_pclk_chain {
+    set found {}
+    dict for {number chain} $chains {
+        if {[dict get $chain clock] eq "pclk"} { lappend found $number }
+    }
+    list [expr {$found eq {7}}] "pclk chain: [expr {[llength $found] ? [join $found {, }] : {none}}]"
+}
+
+# Check chain lengths and members
+check scan_chain_members {
+    set problems {}
+    set seen [dict create]
+    set total 0
+    dict for {number chain} $chains {
+        set flops [dict get $chain flops]
+        if {[llength $flops] != [dict get $chain length]} {
+            lappend problems "chain $number lists [llength $flops] flops for length [dict get $chain length]"
+        }
+        foreach name $flops {
+            incr total
+            if {[dict exists $seen $name]} { lappend problems "$name twice" }
+            dict set seen $name 1
+            set inst [find_instance $block $name]
+            if {$inst eq "NULL"} {
+                lappend problems "$name not in the design"
+            } elseif {[$inst findITerm SI] eq "NULL"} {
+                lappend problems "$name is no scan flop"
+            }
+        }
+    }
+    if {!$total} { lappend problems "no flops listed" }
+    list [expr {![llength $problems]}] [expr {[llength $problems] ? "[llength $problems] problems: [first_few $problems]" : "$total flops, each once, all scan flops"}]
+}
+
+# Check each flop's clock and each chain's ports
+check scan_chain_wiring {
+    set problems {}
+    dict for {number chain} $chains {
+        set flops [dict get $chain flops]
+        set clock [dict get $chain clock]
+        foreach name $flops {
+            set inst [find_instance $block $name]
+            if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+            set source [source_of [[$inst findITerm CLK] getNet]]
+            if {$source ne "port $clock"} { lappend problems "$name clocked from $source" }
+        }
+        set head [find_instance $block [lindex $flops 0]]
+        if {$head ne "NULL" && [$head findITerm SI] ne "NULL"} {
+            set source [source_of [[$head findITerm SI] getNet]]
+            if {$source ne "port scan_in\[$number\]"} { lappend problems "chain $number starts from $source" }
+        }
+        set output [$block findBTerm "scan_out\[$number\]"]
+        if {$output eq "NULL"} {
+            lappend problems "scan_out\[$number\] missing"
+        } else {
+            set source [source_of [$output getNet]]
+            set tail [find_instance $block [lindex $flops end]]
+            if {$tail eq "NULL" || $source ne "cell [$tail getName]"} { lappend problems "scan_out\[$number\] comes from $source" }
+        }
+    }
+    if {![dict size $chains]} { lappend problems "no chains" }
+    list [expr {![llength $problems]}] [expr {[llength $problems] ? "[llength $problems] problems: [first_few $problems]" : "every flop on its chain's clock, each chain from scan_in to scan_out"}]
+}
+
+# Keep synchronizers out of chain middles and ends
+check scan_synchronizers {
+    set problems {}
+    dict for {number chain} $chains {
+        set position 0
+        foreach name [dict get $chain flops] {
+            if {$position > 0 && [string match $sync_pattern $name]} { lappend problems "$name at place $position of chain $number" }
+            incr position
+        }
+    }
+    if {![dict size $chains]} { lappend problems "no chains" }
+    list [expr {![llength $problems]}] [expr {[llength $problems] ? [first_few $problems] : "no flop matching $sync_pattern past a chain's start"}]
+}
+
+finish
