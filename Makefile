@@ -1,0 +1,129 @@
+# Implementation flow of xlat
+
+XLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+XLAT_BUILD := $(XLAT_ROOT)/build/flow
+FILELIST ?= $(XLAT_ROOT)/rtl/files.f
+FUNC_SDC := $(XLAT_ROOT)/constraints/xlat_func.sdc
+XLAT_SDC ?= $(FUNC_SDC)
+export FLOW_HOME ?= /opt/orfs/flow
+SHELL := /bin/bash
+
+include $(XLAT_ROOT)/tools/flow.mk
+
+RESULTS := $(XLAT_BUILD)/results/asap7/xlat/base
+STAMPS := $(XLAT_BUILD)/stamps
+REPORTS := $(XLAT_BUILD)/reports
+LOGS := $(XLAT_BUILD)/logs
+FLOW_SCRIPTS := $(XLAT_ROOT)/flow
+
+RTL_LIST := $(if $(wildcard $(FILELIST)),$(shell sed -e 's/\#.*//' -e 's://.*::' $(FILELIST)))
+RTL_SOURCES := $(foreach file,$(RTL_LIST),$(if $(filter /%,$(file)),$(file),$(XLAT_ROOT)/$(file)))
+RTL_INCLUDES := $(wildcard $(XLAT_ROOT)/rtl/*.svh $(XLAT_ROOT)/rtl/*.vh)
+LAYOUT_SETTINGS := $(XLAT_ROOT)/flow/config.mk $(XLAT_ROOT)/tools/flow.mk $(FLOW_SCRIPTS)/parasitics.tcl $(XLAT_SDC)
+
+.PHONY: all synth floorplan place cts grt route clean FORCE
+all: cts
+
+# Write an input stamp that changes only with the content of its inputs
+# Make then goes by the stamp's date, which moves only when a hash in it moves.
+define input_stamp
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
+	@{ sha256sum $(2) $(3) | sed 's: .*/: :'; echo '$(4)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: inputs of $(1) changed"; fi
+endef
+
+# Time a stage into the log of stage times
+stage_start = @date +%s > $(LOGS)/$(1).start
+stage_end = @echo "$(1) $$(( $$(date +%s) - $$(cat $(LOGS)/$(1).start) )) s" | tee -a $(LOGS)/stage_times.txt
+
+# Synthesis
+$(eval $(call input_stamp,synth,$(XLAT_SDC),$(FILELIST) $(RTL_SOURCES) $(RTL_INCLUDES) $(XLAT_ROOT)/tools/synth.tcl $(XLAT_ROOT)/tools/flow.mk,$(SYNTH_CMD)))
+
+$(XLAT_BUILD)/synth/xlat.v: $(STAMPS)/synth.sha
+	$(call stage_start,synth)
+	@test -f $(FILELIST) || { echo "flow: $(FILELIST) is missing"; exit 1; }
+	$(SYNTH_CMD) 2>&1 | tee $(LOGS)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	$(call stage_end,synth)
+
+synth: $(XLAT_BUILD)/synth/xlat.v
+
+# Floorplan, macros, scan swap, taps and power grid
+FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/scan_trace.tcl \
+	$(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/feed_points.tcl $(FLOW_SCRIPTS)/export.tcl $(FLOW_SCRIPTS)/picture.tcl
+$(eval $(call input_stamp,floorplan,$(XLAT_BUILD)/synth/xlat.v,$(LAYOUT_SETTINGS) $(FLOORPLAN_SCRIPTS),floorplan))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call stage_start,floorplan)
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_*
+	$(ORFS_CMD) do-yosys do-1_synth do-floorplan
+	$(call PNR_RUN,$(FLOW_SCRIPTS)/export.tcl,2_export) XLAT_STAGE=2_floorplan
+	$(MAKE) --no-print-directory picture XLAT_STAGE=2_floorplan
+	$(call stage_end,floorplan)
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# Placement, scan stitching and the early drop analysis
+PLACE_SCRIPTS := $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/scan_trace.tcl $(FLOW_SCRIPTS)/ir_early.tcl $(FLOW_SCRIPTS)/report.tcl
+$(eval $(call input_stamp,place,$(RESULTS)/2_floorplan.odb,$(STAMPS)/floorplan.sha $(LAYOUT_SETTINGS) $(PLACE_SCRIPTS),place))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha
+	$(call stage_start,place)
+	rm -f $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_*
+	$(ORFS_CMD) do-place
+	$(call PNR_RUN,$(FLOW_SCRIPTS)/export.tcl,3_export) XLAT_STAGE=3_place
+	$(call PNR_RUN,$(FLOW_SCRIPTS)/ir_early.tcl,3_ir_early) XLAT_STAGE=3_place
+	$(call PNR_RUN,$(FLOW_SCRIPTS)/report.tcl,3_report) XLAT_STAGE=3_place
+	$(MAKE) --no-print-directory picture XLAT_STAGE=3_place
+	$(call stage_end,place)
+
+place: $(RESULTS)/3_place.odb
+
+# Clock tree, timing and hold repair
+CTS_SCRIPTS := $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/cts_post.tcl $(FLOW_SCRIPTS)/report.tcl
+$(eval $(call input_stamp,cts,$(RESULTS)/3_place.odb,$(STAMPS)/place.sha $(LAYOUT_SETTINGS) $(CTS_SCRIPTS),cts))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(call stage_start,cts)
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_*
+	$(ORFS_CMD) do-cts
+	$(call PNR_RUN,$(FLOW_SCRIPTS)/export.tcl,4_export) XLAT_STAGE=4_cts
+	$(call PNR_RUN,$(FLOW_SCRIPTS)/report.tcl,4_report) XLAT_STAGE=4_cts
+	$(MAKE) --no-print-directory picture XLAT_STAGE=4_cts
+	$(call stage_end,cts)
+
+cts: $(RESULTS)/4_cts.odb
+
+# Global and detailed routing
+$(eval $(call input_stamp,grt,$(RESULTS)/4_cts.odb,$(STAMPS)/cts.sha $(LAYOUT_SETTINGS),grt))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(call stage_start,grt)
+	rm -f $(RESULTS)/5_*
+	$(ORFS_CMD) do-grt
+	$(call stage_end,grt)
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(eval $(call input_stamp,route,$(RESULTS)/5_1_grt.odb,$(STAMPS)/grt.sha $(LAYOUT_SETTINGS),route))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(call stage_start,route)
+	$(ORFS_CMD) do-route
+	$(call PNR_RUN,$(FLOW_SCRIPTS)/export.tcl,5_export) XLAT_STAGE=5_route
+	$(call stage_end,route)
+
+route: $(RESULTS)/5_route.odb
+
+# Draw a saved stage
+.PHONY: picture
+picture:
+	@mkdir -p $(REPORTS)
+	QT_QPA_PLATFORM=offscreen $(ORFS_CMD) run OPENROAD_EXE=$(shell command -v openroad) \
+		RUN_SCRIPT=$(FLOW_SCRIPTS)/picture.tcl RUN_LOG_NAME_STEM=$(XLAT_STAGE)_picture \
+		XLAT_STAGE=$(XLAT_STAGE) XLAT_REPORTS=$(REPORTS)
+
+clean:
+	rm -rf $(XLAT_BUILD)/results $(XLAT_BUILD)/logs $(XLAT_BUILD)/reports $(XLAT_BUILD)/objects \
+		$(XLAT_BUILD)/stamps $(XLAT_BUILD)/synth $(XLAT_BUILD)/power_sources.toml \
+		$(XLAT_BUILD)/scan_chains.txt

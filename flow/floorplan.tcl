@@ -1,0 +1,319 @@
+# Floorplan of xlat
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# Convert database units to microns
+proc um {value} {
+    expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+# Round up to a grid
+proc snap_up {value grid} {
+    expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+# Round to the nearest line of an offset grid
+proc snap_near {value grid offset} {
+    expr {round(($value - $offset) / $grid) * $grid + $offset}
+}
+
+# Sum the areas of the synthesized netlist
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Size the core at 48 percent, 3:2, west to east
+# Widths step by 0.432 um and heights by 2.16 um, where sites, rows and the M2 to M5 tracks all meet.
+set utilization 0.48
+set aspect 1.5
+set margin 2.16
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [snap_up [expr {sqrt($core_target * $aspect)}] 0.432]
+set core_height [snap_up [expr {$core_width / $aspect}] 2.16]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set core_llx $margin
+set core_lly $margin
+set core_urx [expr {$margin + $core_width}]
+set core_ury [expr {$margin + $core_height}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, target core %.1f um2" $cell_area $macro_area $core_target]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
+    $die_width $die_height $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Rebuild the rows and tracks on the sized outline
+# The stock step sizes the die from CORE_UTILIZATION alone; this outline replaces it, snapped and 3:2.
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_llx $core_lly $core_urx $core_ury] \
+    -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+# Find the macros by master name
+proc macros_of {master_name} {
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            dict set found [$inst getName] $inst
+        }
+    }
+    lmap name [lsort -dictionary [dict keys $found]] { dict get $found $name }
+}
+
+# Read a master's size in microns
+proc master_size {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    list [um [$master getWidth]] [um [$master getHeight]]
+}
+
+# Place a mirrored pair whose pins face the channel between them
+# The LEF pins sit on the west edge, so the western macro is flipped (MY) and the eastern one stays R0.
+set ::channels {}
+proc place_pair {west east x y channel} {
+    lassign [master_size [[$west getMaster] getName]] width height
+    place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
+    set east_x [expr {$x + $width + $channel}]
+    place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0
+    foreach inst [list $west $east] {
+        $inst setPlacementStatus FIRM
+    }
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    lappend ::channels [list [um [$west_box xMax]] [um [$west_box yMin]] [um [$east_box xMin]] [um [$east_box yMax]]]
+    puts [format "floorplan: pair %s MY at (%.3f, %.3f), %s R0 at (%.3f, %.3f)" \
+        [$west getName] [um [$west_box xMin]] [um [$west_box yMin]] \
+        [$east getName] [um [$east_box xMin]] [um [$east_box yMin]]]
+    return [um [$east_box xMax]]
+}
+
+# Collect the macros and check their count
+set tags [macros_of fakeram7_256x34]
+set contexts [macros_of fakeram_256x128]
+set templates [macros_of fakeram7_64x256]
+set fifos [macros_of fakeregfile_64x64]
+puts "floorplan: macros tag [llength $tags], context [llength $contexts], template [llength $templates], fifo [llength $fifos]"
+foreach {group count} [list $tags 4 $contexts 4 $templates 2 $fifos 4] {
+    if {[llength $group] != $count} {
+        error "floorplan: expected $count macros of a kind, found [llength $group]"
+    }
+}
+
+# Lay the tag pairs along the north edge from the west
+set edge_gap 1.0
+set pair_gap 3.0
+set tag_channel 9.0
+lassign [master_size fakeram7_256x34] tag_width tag_height
+set tag_y [expr {$core_ury - $edge_gap - $tag_height}]
+set x [expr {$core_llx + $edge_gap}]
+set x [place_pair [lindex $tags 0] [lindex $tags 1] $x $tag_y $tag_channel]
+set x [place_pair [lindex $tags 2] [lindex $tags 3] [expr {$x + $pair_gap}] $tag_y $tag_channel]
+
+# Lay the context pairs east of the tags, the nearer pair first
+set context_channel 10.0
+lassign [master_size fakeram_256x128] context_width context_height
+set context_y [expr {$core_ury - $edge_gap - $context_height}]
+set x [place_pair [lindex $contexts 0] [lindex $contexts 1] [expr {$x + $pair_gap}] $context_y $context_channel]
+set x [place_pair [lindex $contexts 2] [lindex $contexts 3] [expr {$x + $pair_gap}] $context_y $context_channel]
+if {$x > 155.0} {
+    error "floorplan: the context macros end at x = $x um, east of 155 um"
+}
+
+# Lay the template pair against the north-east corner, east of x = 160 um
+# On a narrower die the channel gives way, down to what the pins need for their vias.
+set template_gap 0.5
+set template_channel 10.0
+set template_west 160.5
+lassign [master_size fakeram7_64x256] template_width template_height
+set template_y [expr {$core_ury - $template_gap - $template_height}]
+set template_x [expr {$core_urx - $template_gap - 2 * $template_width - $template_channel}]
+if {$template_x < $template_west} {
+    set template_x $template_west
+    set template_channel [expr {$core_urx - $template_gap - 2 * $template_width - $template_x}]
+    puts [format "floorplan: template channel narrowed to %.2f um" $template_channel]
+}
+if {$template_channel < 4.0 || $template_y < 110.0} {
+    error "floorplan: the template pair does not fit east of x = 160 um and above y = 110 um"
+}
+place_pair [lindex $templates 0] [lindex $templates 1] $template_x $template_y $template_channel
+
+# Lay the payload FIFO pairs flush with the south edge, clear of the ingress strip
+set ingress_strip 38.0
+set fifo_channel 8.0
+set x [expr {$core_llx + $ingress_strip}]
+set x [place_pair [lindex $fifos 0] [lindex $fifos 1] $x $core_lly $fifo_channel]
+place_pair [lindex $fifos 2] [lindex $fifos 3] [expr {$x + $pair_gap}] $core_lly $fifo_channel
+
+# Give every macro a halo
+set halo 2.0
+foreach inst [concat $tags $contexts $templates $fifos] {
+    odb::dbBox_create $inst [expr {round($halo * $dbu)}] [expr {round($halo * $dbu)}] \
+        [expr {round($halo * $dbu)}] [expr {round($halo * $dbu)}]
+}
+
+# Keep the global placement out of the channels between facing pins
+# Logic packed between the pin rows leaves no room for the wires that leave them. The blockages are soft,
+# since taps stand in the channels.
+foreach channel $::channels {
+    create_blockage -region $channel -soft
+}
+
+# Keep the process monitor's site free of cells and signal wires
+set keepout {162.5 62.5 187.5 87.5}
+lassign $keepout keep_x1 keep_y1 keep_x2 keep_y2
+odb::dbBlockage_create $block [expr {round($keep_x1 * $dbu)}] [expr {round($keep_y1 * $dbu)}] \
+    [expr {round($keep_x2 * $dbu)}] [expr {round($keep_y2 * $dbu)}]
+foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+        [expr {round($keep_x1 * $dbu)}] [expr {round($keep_y1 * $dbu)}] \
+        [expr {round($keep_x2 * $dbu)}] [expr {round($keep_y2 * $dbu)}]
+}
+
+# Keep the global placement back where wires crowd
+# Wires that leave the template channel fan out under the pair, and wires that pass the keep-out bend round
+# its corners; global routing overflowed at both with cells packed to the edge. The blockages are soft,
+# since taps and end caps stand in them.
+set fan_out 12.0
+set template_box [[lindex $templates 0] getBBox]
+create_blockage -region [list [um [$template_box xMin]] [expr {[um [$template_box yMin]] - $fan_out}] \
+    [um [[[lindex $templates 1] getBBox] xMax]] [um [$template_box yMin]]] -soft
+set margin_keepout 4.0
+foreach band [list \
+        [list [expr {$keep_x1 - $margin_keepout}] [expr {$keep_y1 - $margin_keepout}] [expr {$keep_x2 + $margin_keepout}] $keep_y1] \
+        [list [expr {$keep_x1 - $margin_keepout}] $keep_y2 [expr {$keep_x2 + $margin_keepout}] [expr {$keep_y2 + $margin_keepout}]] \
+        [list [expr {$keep_x1 - $margin_keepout}] $keep_y1 $keep_x1 $keep_y2] \
+        [list $keep_x2 $keep_y1 [expr {$keep_x2 + $margin_keepout}] $keep_y2]] {
+    create_blockage -region $band -soft
+}
+
+# Cut the rows that cross the keep-out
+# Taps and rails follow the rows, so none may run through the monitor.
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= round($keep_y1 * $dbu) || [$box yMin] >= round($keep_y2 * $dbu)} {
+        continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_x1 [$box xMin]
+    set row_x2 [$box xMax]
+    set row_y [$box yMin]
+    set hole_x1 [expr {$row_x1 + int(floor((round($keep_x1 * $dbu) - $row_x1) / double($site_width))) * $site_width}]
+    set hole_x2 [expr {$row_x1 + int(ceil((round($keep_x2 * $dbu) - $row_x1) / double($site_width))) * $site_width}]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($hole_x1 - $row_x1) / $site_width}]
+    set east_sites [expr {($row_x2 - $hole_x2) / $site_width}]
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $row_x1 $row_y $orient HORIZONTAL $west_sites $site_width
+    }
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $hole_x2 $row_y $orient HORIZONTAL $east_sites $site_width
+    }
+    incr cut
+}
+puts "floorplan: keep-out $keepout, $cut rows cut"
+
+# Order ports by name, then by bit
+proc ports_in_order {patterns} {
+    set ordered {}
+    foreach pattern $patterns {
+        set names {}
+        foreach port [get_ports -quiet $pattern] {
+            lappend names [get_name $port]
+        }
+        if {![llength $names]} {
+            puts "floorplan: warning, no port matches $pattern"
+        }
+        set keyed {}
+        foreach name $names {
+            if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+                lappend keyed [list $base $bit $name]
+            } else {
+                lappend keyed [list $name -1 $name]
+            }
+        }
+        foreach entry [lsort -index 1 -integer [lsort -index 0 $keyed]] {
+            lappend ordered [lindex $entry 2]
+        }
+    }
+    return $ordered
+}
+
+# Spread ports evenly along one edge, on the tracks of their layer
+proc place_edge {names edge layer_name from to} {
+    set tech [ord::get_db_tech]
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set count [llength $names]
+    set step [expr {$count > 1 ? ($to - $from) / double($count - 1) : 0.0}]
+    foreach grid [$block getTrackGrids] {
+        if {[[$grid getTechLayer] getName] eq $layer_name} {
+            set track_grid $grid
+        }
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$edge in {west east}} {
+        set offset [um [lindex [$track_grid getGridPatternY 0] 0]]
+        set pitch [um [lindex [$track_grid getGridPatternY 0] 2]]
+    } else {
+        set offset [um [lindex [$track_grid getGridPatternX 0] 0]]
+        set pitch [um [lindex [$track_grid getGridPatternX 0] 2]]
+    }
+    set index 0
+    foreach name $names {
+        set along [snap_near [expr {$from + $index * $step}] $pitch $offset]
+        switch $edge {
+            west { set location [list 0 $along] }
+            east { set location [list [um [$die xMax]] $along] }
+            south { set location [list $along 0] }
+            north { set location [list $along [um [$die yMax]]] }
+        }
+        place_pin -pin_name $name -layer $layer_name -location $location -force_to_die_boundary
+        incr index
+    }
+    puts [format "floorplan: %d pins on the %s edge, %s, from %.2f to %.2f um" $count $edge $layer_name $from $to]
+}
+
+# Place the ingress on the west edge and the egress on the east edge
+set stream_fields {tvalid tready tlast tuser* tkeep* tdata*}
+set ingress [ports_in_order [lmap field $stream_fields { string cat s_axis_ $field }]]
+set egress [ports_in_order [lmap field $stream_fields { string cat m_axis_ $field }]]
+set edge_clear 6.0
+place_edge $ingress west M4 [expr {$core_lly + $edge_clear}] [expr {$core_ury - $edge_clear}]
+place_edge $egress east M4 [expr {$core_lly + $edge_clear}] [expr {$core_ury - $edge_clear}]
+
+# Place APB, clocks, resets and scan on the south edge, east of the FIFOs
+set south [ports_in_order {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pready apb_pslverr apb_prdata*
+    clk rst_n pclk presetn scan_en scan_mode scan_in* scan_out*}]
+set south_pitch 0.48
+set south_centre [expr {$die_width * 0.55}]
+set south_span [expr {$south_pitch * ([llength $south] - 1)}]
+place_edge $south south M5 [expr {$south_centre - $south_span / 2}] [expr {$south_centre + $south_span / 2}]
+
+# Check that no port was left out
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    set pins [$bterm getBPins]
+    if {![llength $pins] || [[lindex $pins 0] getPlacementStatus] in {NONE UNPLACED}} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {[llength $unplaced]} {
+    error "floorplan: ports without a place: [lrange $unplaced 0 9]"
+}
+puts "floorplan: all [llength [$block getBTerms]] ports placed"
+
+# Keep each cell's flavour through sizing
+# Timed placement otherwise trades LVT for RVT wherever slack allows, and LVT is to stay the main flavour.
+set_opt_config -keep_sizing_vt 1

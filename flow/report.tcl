@@ -1,0 +1,127 @@
+# Stage report of cells, area and timing
+
+# Load the stage with its constraints
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage $::env(XLAT_STAGE)
+load_design $stage.odb $stage.sdc
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set out [file join $::env(WORK_HOME) reports ${stage}_report.txt]
+file delete $out
+
+# Count cells and area
+set counts [dict create cells 0 taps 0 macros 0 buffers 0 registers 0]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set name [$master getName]
+    if {[$master isBlock]} {
+        dict incr counts macros
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match TAPCELL* $name] || [string match FILL* $name] || [string match DECAP* $name]} {
+        dict incr counts taps
+    } else {
+        dict incr counts cells
+        set cell_area [expr {$cell_area + $area}]
+        if {[regexp {^(BUF|HB)} $name]} {
+            dict incr counts buffers
+        }
+        if {[regexp {^(DFF|SDF)} $name]} {
+            dict incr counts registers
+        }
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set summary [format "%s: %d cells (%d buffers, %d registers), %d taps, %d macros, cell area %.1f um2, macro area %.1f um2, core %.1f um2, utilization %.1f%%" \
+    $stage [dict get $counts cells] [dict get $counts buffers] [dict get $counts registers] \
+    [dict get $counts taps] [dict get $counts macros] $cell_area $macro_area $core_area \
+    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+# Flavours of the cells
+set flavours [dict create L 0 R 0 SL 0]
+foreach inst [$block getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+        dict incr flavours $flavour
+    }
+}
+
+# Write the slack reports
+proc add_report {out title args} {
+    set channel [open $out a]
+    puts $channel "\n==== $title"
+    close $channel
+    report_checks {*}$args >> $out
+}
+add_report $out "setup, slow corner, worst endpoints" -path_delay max -scenes slow -group_path_count 30 -format end
+add_report $out "setup on clk, slow corner, worst paths" -path_delay max -scenes slow -path_group clk -group_path_count 5 \
+    -fields {slew capacitance fanout}
+add_report $out "hold, fast corner, worst endpoints" -path_delay min -scenes fast -group_path_count 30 -format end
+add_report $out "hold, fast corner, worst paths" -path_delay min -scenes fast -group_path_count 3
+add_report $out "hold, slow corner, worst endpoints" -path_delay min -scenes slow -group_path_count 10 -format end
+
+# Time the tag-to-context path on its own
+set tag_outputs {}
+set context_enables {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        fakeram7_256x34 { lappend tag_outputs {*}[get_pins -quiet "[$inst getName]/rd_out*"] }
+        fakeram_256x128 { lappend context_enables {*}[get_pins -quiet "[$inst getName]/ce_in"] }
+    }
+}
+if {![llength $tag_outputs] || ![llength $context_enables]} {
+    error "report: no tag rd_out or context ce_in pins found"
+}
+add_report $out "tag rd_out to context ce_in, slow corner" -path_delay max -scenes slow \
+    -through $tag_outputs -to $context_enables -group_path_count 1 -fields {slew capacitance fanout}
+
+# Read the clock slews at the macros and the registers, once the tree is built
+set macro_names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_names [string map {\\ {}} [$inst getName]]
+    }
+}
+set macro_slews {}
+set register_slew 0.0
+set built [get_property [lindex [all_clocks] 0] is_propagated]
+foreach pin [expr {$built ? [all_registers -clock_pins] : {}}] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+        continue
+    }
+    if {[get_full_name [$pin instance]] in $macro_names} {
+        lappend macro_slews [format "%s %.1f" [get_full_name $pin] $slew]
+    } elseif {$slew > $register_slew} {
+        set register_slew $slew
+    }
+}
+
+# Print the figures
+set channel [open $out a]
+puts $channel "\n==== summary"
+puts $channel $summary
+puts $channel "flavours: L [dict get $flavours L], R [dict get $flavours R], SL [dict get $flavours SL]"
+puts $channel [format "clock slew: worst register pin %.1f ps, macro pins:" $register_slew]
+foreach line $macro_slews {
+    puts $channel "  $line"
+}
+close $channel
+report_worst_slack -max >> $out
+report_tns -max >> $out
+report_worst_slack -min >> $out
+report_tns -min >> $out
+report_design_area >> $out
+puts "report: $summary"
+puts "report: flavours L [dict get $flavours L], R [dict get $flavours R], SL [dict get $flavours SL]"
+puts [format "report: clock slew, worst register pin %.1f ps, worst macro pin %.1f ps" $register_slew \
+    [tcl::mathfunc::max 0 {*}[lmap line $macro_slews { lindex $line 1 }]]]
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+puts "report: written to $out"
