@@ -1,0 +1,66 @@
+# Simulation targets
+
+SIM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SIM_BUILD ?= $(SIM_ROOT)/build/tb
+SIM_LOGS := $(SIM_BUILD)/logs
+SIM_THREADS ?= 2
+SIM_PERIOD_NS ?= 1.0
+BENCH_LIST := $(SIM_ROOT)/tb/bench.f
+BENCH_TOP := xlat_tb
+BENCH_RUNS ?= test=workload test=exceptions test=formats test=random,seed=1 test=random,seed=2 test=tables \
+	test=reset_clk test=reset_apb test=reset_both test=registers
+RESET_RUNS ?= test=reset_clk test=reset_apb test=reset_both
+RANDOM_START_SEEDS ?= 1 2 3
+VERILATOR ?= verilator
+POPPY ?= poppy
+SIM_COMMA := ,
+
+BENCH_SOURCES = $(BENCH_LIST) $(wildcard $(SIM_ROOT)/rtl/*.sv $(SIM_ROOT)/rtl/files.f $(SIM_ROOT)/tb/*.sv \
+	$(SIM_ROOT)/tb/models/*.sv $(SIM_ROOT)/model/*.sv $(SIM_ROOT)/tests/cases/*.sv)
+BENCH_BINARY := $(SIM_BUILD)/verilator/V$(BENCH_TOP)
+
+# Run each run of a list, log it and judge it by its last line
+# The arguments are a label, a shell function, its definition and the runs. The simulation report
+# lines that the simulator prints after $finish start with '- ' and are skipped.
+define sim_judge
+	@mkdir -p $(SIM_LOGS); failed=""; total_start=$$(date +%s.%N); \
+	$(3); \
+	for run in $(4); do \
+		log=$(SIM_LOGS)/$(1)-$$run.log; start=$$(date +%s.%N); \
+		echo "$(1): $$run"; \
+		$(2) $$run > $$log 2>&1; status=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		if [ $$status -eq 0 ] && ! grep -q "BENCH FAIL" $$log && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+			printf "  pass in %.1f s %s\n" $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+		else \
+			printf "  FAIL in %.1f s (exit %d): %s\n" $$seconds $$status "$$(grep -m1 -E 'ERROR|BENCH FAIL|Error' $$log)"; \
+			failed="$$failed $$run"; \
+		fi; \
+	done; \
+	printf "$(1): all runs in %.1f s\n" $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	if [ -n "$$failed" ]; then echo "$(1): failed:$$failed"; exit 1; fi; \
+	echo "$(1): every run ended with BENCH PASS"
+endef
+
+.PHONY: bench bench-poppy bench-random-start bench-build
+
+# Build the bench in Verilator
+$(BENCH_BINARY): $(BENCH_SOURCES)
+	@mkdir -p $(SIM_BUILD)
+	cd $(SIM_ROOT) && $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+		--top-module $(BENCH_TOP) -f $(BENCH_LIST) -Mdir $(SIM_BUILD)/verilator -j $(SIM_THREADS) \
+		--build-jobs $(SIM_THREADS) > $(SIM_BUILD)/verilator.log 2>&1 || { tail -n 30 $(SIM_BUILD)/verilator.log; exit 1; }
+
+bench-build: $(BENCH_BINARY)
+
+# Run every bench run in Verilator
+bench: $(BENCH_BINARY)
+	$(call sim_judge,verilator,verilator_run,verilator_run() { cd $(SIM_ROOT) && $(BENCH_BINARY) $$(echo +$$1 | sed 's/$(SIM_COMMA)/ +/g') +period_ns=$(SIM_PERIOD_NS); },$(BENCH_RUNS))
+
+# Run every bench run in the four-state simulator
+bench-poppy:
+	$(call sim_judge,poppy,poppy_run,poppy_run() { cd $(SIM_ROOT) && $(POPPY) sim -f $(BENCH_LIST) --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS) $$(echo +$$1 | sed 's/$(SIM_COMMA)/ +/g') +period_ns=$(SIM_PERIOD_NS); },$(BENCH_RUNS))
+
+# Run the reset runs from random two-state starts of the design
+bench-random-start:
+	$(call sim_judge,random-start,random_start_run,random_start_run() { seed=$${1%%:*}; run=$${1#*:}; cd $(SIM_ROOT) && $(POPPY) sim -f $(BENCH_LIST) --top $(BENCH_TOP) --timescale 1ns/1ps --seed $$seed --threads $(SIM_THREADS) --two-state=random:$$seed --two-state-module xlat $$(echo +$$run | sed 's/$(SIM_COMMA)/ +/g') +seed=$$seed +period_ns=$(SIM_PERIOD_NS); },$(foreach seed,$(RANDOM_START_SEEDS),$(addprefix $(seed):,$(RESET_RUNS))))
