@@ -1,0 +1,119 @@
+# Continuous-integration targets
+
+include $(XLAT_ROOT)/tools/equiv.mk
+
+CI_THREADS ?= 4
+CI_MUTANTS ?= 0
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/xlat.toml
+CHECK_OPENROAD ?= $(shell command -v openroad)
+CI_LOGS := $(XLAT_ROOT)/build/ci
+CHECK_CASES := $(XLAT_ROOT)/build/checks
+PLACED_DEF := $(RESULTS)/3_place.def
+
+CI_STEPS := design-json-check design-json-bad signoff-bench place check-placed check-placed-bad check-floorplan check-floorplan-bad \
+	equiv equiv-bad signoff-early $(if $(filter 1,$(CI_MUTANTS)),signoff-mutants)
+
+# Every step gets the same thread counts, so that the flow's input stamps match from step to step
+CI_STEP_MAKE = $(MAKE) --no-print-directory FLOW_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS) CI_THREADS=$(CI_THREADS)
+
+.PHONY: ci design-json design-json-check design-json-bad signoff-bench signoff-early signoff-mutants check-placed check-placed-bad \
+	check-floorplan check-floorplan-bad
+
+# Run every step, then judge
+# A failed step does not stop the others, so one run reports all that is broken.
+ci:
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/summary.txt; passed=0; failed=0; ci_start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; start=$$(date +%s); \
+		if $(CI_STEP_MAKE) $$step > $(CI_LOGS)/$$step.log 2>&1; then verdict=PASS; passed=$$((passed + 1)); \
+		else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		seconds=$$(( $$(date +%s) - start )); \
+		grep -E '^(PASS|FAIL|ERROR|SIGNOFF|equiv [a-z]+: |design_json: |signoff-check: | +(fail|error) )' $(CI_LOGS)/$$step.log \
+			| cut -c1-300 | sed 's/^/  /'; \
+		if [ $$verdict = FAIL ]; then echo "  last lines of build/ci/$$step.log:"; tail -n 25 $(CI_LOGS)/$$step.log | sed 's/^/  | /'; fi; \
+		printf "%-4s  %-22s %5d s\n" $$verdict $$step $$seconds | tee -a $(CI_LOGS)/summary.txt; \
+	done; \
+	echo "ci: summary after $$(( $$(date +%s) - ci_start )) s, with $(CI_THREADS) threads a step"; \
+	cat $(CI_LOGS)/summary.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Write the design description from the file lists and the bench runs
+design-json:
+	python3 scripts/design_json.py
+
+design-json-check:
+	python3 scripts/design_json.py --check
+
+# Expect the check to reject a description that lags the lists
+design-json-bad:
+	@mkdir -p $(CHECK_CASES)
+	python3 tests/cases/make_stale_design_json.py design.json $(CHECK_CASES)/stale_design.json
+	@if python3 scripts/design_json.py --check --design $(CHECK_CASES)/stale_design.json; then \
+		echo "FAIL  a stale design description passed"; exit 1; fi; \
+	echo "PASS  stale design description rejected"
+
+# Run sign-off and accept only a passing or partial verdict
+# $(1) is the options, $(2) the output folder below build/signoff.
+define signoff_run
+	@mkdir -p $(XLAT_ROOT)/build/signoff; set -o pipefail; status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(1) -j $(CI_THREADS) --out build/signoff/$(2) 2>&1 \
+		| tee $(XLAT_ROOT)/build/signoff/$(2).log || status=$$?; \
+	verdict=$$(grep -E '^SIGNOFF ' $(XLAT_ROOT)/build/signoff/$(2).log | tail -n 1 | cut -d' ' -f2); \
+	echo "signoff-check: $(2) ended $${verdict:-with no verdict}, exit $$status"; \
+	case "$$verdict" in PASS|PARTIAL) test $$status -eq 0 ;; *) exit 1 ;; esac
+endef
+
+# The sign-off configuration includes the supply feed points, which the floorplan writes
+signoff-bench: $(RESULTS)/2_floorplan.odb
+	$(call signoff_run,--only lock$(EQUIV_COMMA)design$(EQUIV_COMMA)bench,ci-bench)
+
+signoff-early: $(RESULTS)/3_place.odb
+	$(call signoff_run,--early $(PLACED_DEF),ci-early)
+
+signoff-mutants: $(RESULTS)/2_floorplan.odb
+	$(call signoff_run,--only mutants,ci-mutants)
+
+# Check the placed layout in OpenROAD, with the flow's LEF and Liberty variables
+# $(1) is the DEF, $(2) the constraints, $(3) the log's name.
+define check_placed_run
+	@status=0; $(ORFS_CMD) run OPENROAD_EXE=$(CHECK_OPENROAD) RUN_SCRIPT=$(XLAT_ROOT)/scripts/check_placed.tcl \
+		RUN_LOG_NAME_STEM=$(3) XLAT_PLACED_DEF=$(1) XLAT_CHECK_SDC=$(2) > $(CHECK_CASES)/$(3).log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|reading|checking|  \[)|checks, ' $(CHECK_CASES)/$(3).log
+endef
+
+check-placed: $(RESULTS)/3_place.odb
+	@mkdir -p $(CHECK_CASES)
+	$(call check_placed_run,$(PLACED_DEF),$(FUNC_SDC),check_placed); \
+	test $$status -eq 0
+
+CHECK_PLACED_CAUGHT := sdc_matches unconstrained placement macros_in_core macros_on_grid macros_overlap \
+	macro_orientation supply_pins power_grid_VDD
+
+# Plant a fault for each check in copies of the layout and constraints, and expect each to be caught
+check-placed-bad: $(RESULTS)/3_place.odb
+	@mkdir -p $(CHECK_CASES)
+	python3 tests/cases/make_bad_placement.py $(PLACED_DEF) $(FUNC_SDC) $(CHECK_CASES)/bad_place.def \
+		$(CHECK_CASES)/bad_func.sdc
+	$(call check_placed_run,$(CHECK_CASES)/bad_place.def,$(CHECK_CASES)/bad_func.sdc,check_placed_bad); \
+	if [ $$status -eq 0 ]; then echo "FAIL  the check passed a bad layout"; exit 1; fi; \
+	for name in $(CHECK_PLACED_CAUGHT); do \
+		grep -q "^FAIL  $$name " $(CHECK_CASES)/check_placed_bad.log || { echo "FAIL  $$name was not caught"; exit 1; }; \
+	done; \
+	echo "PASS  bad layout rejected (exit $$status), each of $(words $(CHECK_PLACED_CAUGHT)) faults caught"
+
+# Check the floorplan targets on the placed layout
+check-floorplan: $(RESULTS)/3_place.odb
+	@mkdir -p $(CHECK_CASES)
+	@status=0; FLOORPLAN_DEF=$(PLACED_DEF) $(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CI_THREADS) \
+		scripts/check_floorplan.tcl > $(CHECK_CASES)/check_floorplan.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|reading|checking)|checks, ' $(CHECK_CASES)/check_floorplan.log; \
+	test $$status -eq 0
+
+BAD_FLOORPLAN_DIR := $(CHECK_CASES)/floorplan
+OPENROAD = $(CHECK_OPENROAD) -threads $(CI_THREADS)
+include $(XLAT_ROOT)/tests/cases/bad_floorplan.mk
+
+check-floorplan-bad: FLOORPLAN_DEF = $(PLACED_DEF)
+check-floorplan-bad: $(RESULTS)/3_place.odb check-bad-floorplan

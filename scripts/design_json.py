@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+# Design description for sign-off
+import argparse
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def read_list(path):
+    entries = []
+    for line in path.read_text().splitlines():
+        line = line.split("//")[0].split("#")[0].strip()
+        if line:
+            entries.append(line)
+    return entries
+
+
+def bench_runs(sim_make):
+    # Ask make for the run list, so that continuation lines and overrides read as make reads them
+    query = "xlat-print-runs: ; @echo $(BENCH_RUNS)"
+    result = subprocess.run(
+        ["make", "--no-print-directory", "-s", "-f", str(sim_make), "--eval", query, "xlat-print-runs"],
+        cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0 or not result.stdout.split():
+        sys.exit(f"design_json: no BENCH_RUNS in {sim_make}: {result.stderr.strip()}")
+    return [" ".join("+" + word for word in run.split(",")) for run in result.stdout.split()]
+
+
+def build(args):
+    design = json.loads(args.design.read_text())
+
+    # Take the RTL from its file list
+    rtl = read_list(args.rtl_list)
+    design["files"] = rtl
+
+    # Take the bench files in the order of the bench list
+    bench_files = []
+    for entry in read_list(args.bench_list):
+        if entry.startswith("-f"):
+            nested = entry[2:].strip()
+            if (ROOT / nested).resolve() != args.rtl_list.resolve():
+                sys.exit(f"design_json: {args.bench_list} includes {nested}, which is not the RTL list")
+            continue
+        bench_files.append(entry)
+    design["bench"]["files"] = bench_files
+    design["bench"]["plusargs"] = bench_runs(args.sim_make)
+
+    # Name every file that is missing
+    missing = [name for name in rtl + bench_files if not (ROOT / name).is_file()]
+    if missing:
+        sys.exit("design_json: missing " + ", ".join(missing))
+    return json.dumps(design, indent=2) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json")
+    parser.add_argument("--rtl-list", type=Path, default=ROOT / "rtl/files.f")
+    parser.add_argument("--bench-list", type=Path, default=ROOT / "tb/bench.f")
+    parser.add_argument("--sim-make", type=Path, default=ROOT / "tools/sim.mk")
+    parser.add_argument("--check", action="store_true", help="fail if the design file differs")
+    args = parser.parse_args()
+
+    text = build(args)
+    if args.check:
+        if args.design.read_text() != text:
+            print(f"design_json: {args.design.name} is out of date, run make design-json")
+            sys.exit(1)
+        print(f"design_json: {args.design.name} is up to date")
+        return
+    args.design.write_text(text)
+    print(f"design_json: wrote {args.design.name}")
+
+
+if __name__ == "__main__":
+    main()
