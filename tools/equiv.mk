@@ -1,0 +1,68 @@
+# Equivalence checks of the netlists against the RTL
+
+EQCHECK ?= /usr/local/bin/eqcheck
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 1800
+EQUIV_TOP := xlat
+EQUIV_JOB := $(XLAT_ROOT)/tools/equiv_job.yaml
+EQUIV_STAGES := $(XLAT_BUILD)/synth/stages
+EQUIV_SYNTH_NETLIST := $(XLAT_BUILD)/synth/xlat.v
+EQUIV_PLACED_NETLIST := $(RESULTS)/3_place.v
+EQUIV_BAD_NETLIST := $(XLAT_ROOT)/build/equiv/bad_place.v
+EQUIV_SCAN_OUTPUTS := scan_out
+
+# Read the libraries that synthesis maps to, macros last
+EQUIV_LIB_DIR := $(realpath $(FLOW_HOME))/platforms/asap7/lib/NLDM
+EQUIV_LIBS := $(foreach flavour,LVT RVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_, \
+	INVBUF_$(flavour)_SS_nldm_220122.lib.gz SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+	AO_$(flavour)_SS_nldm_211120.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib)) \
+	$(foreach macro,fakeram7_256x34 fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(EQUIV_LIB_DIR)/$(macro).lib)
+EQUIV_COMMA := ,
+EQUIV_LIB_LIST := $(subst ' ','$(EQUIV_COMMA) ',$(patsubst %,'%',$(EQUIV_LIBS)))
+
+# Prove one netlist against the RTL in a folder of its own
+# $(1) names the folder, $(2) is the netlist, $(3) the outputs that the layout rewires, $(4) the exit that passes.
+# Scan ports that the RTL ties off come out of both designs, and the inputs lie one folder below the run.
+# The run goes in the real path of the build folder, since the checker refuses a path through a symbolic link.
+define equiv_run
+	@set -e; root=$$(mkdir -p $(XLAT_ROOT)/build/equiv && cd $(XLAT_ROOT)/build/equiv && pwd -P); \
+	test -n "$$root"; work=$$root/$(1); rm -rf $$work; mkdir -p $$work/in; cd $$work; \
+	echo "equiv $(1): writing the reference from $(words $(RTL_SOURCES)) RTL files"; \
+	test -f $(2) || { echo "equiv $(1): FAIL, $(2) is missing"; exit 1; }; \
+	test -d $(EQUIV_STAGES) || { echo "equiv $(1): FAIL, $(EQUIV_STAGES) is missing"; exit 1; }; \
+	$(GATESYN) ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) -o in/ref.v \
+		--findings in/findings.txt $(addprefix --remove-port ,$(3)) --threads $(EQUIV_THREADS) \
+		$(RTL_SOURCES) > ref.log 2>&1 || { tail -n 20 ref.log; echo "equiv $(1): FAIL, no reference"; exit 1; }; \
+	python3 $(XLAT_ROOT)/scripts/netlist_drop_ports.py --top $(EQUIV_TOP) $(2) in/net.v $(3); \
+	cp -r $(EQUIV_STAGES) in/stages; \
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' in/findings.txt; then \
+		golden_x=dont_care; echo "equiv $(1): the reference has x values, so they may take any value"; \
+		grep -E '^(x|undriven|full_case|parallel_case) ' in/findings.txt | sed 's/^/  /'; \
+	fi; \
+	sed -e "s|@TOP@|$(EQUIV_TOP)|" -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" -e "s|@GOLDEN_X@|$$golden_x|" \
+		-e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" $(EQUIV_JOB) > job.yaml; \
+	echo "equiv $(1): proving $(notdir $(2)) in $$work"; \
+	start=$$(date +%s); status=0; \
+	timeout $$(( $(EQUIV_WALL_S) + 300 )) $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
+	grep -h -m1 'Verdict:' run.log | sed 's/^.*Verdict: /  /' | cut -c1-400 || true; \
+	echo "equiv $(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne $(4) ]; then tail -n 20 run.log; echo "equiv $(1): FAIL, exit $(4) wanted"; exit 1; fi; \
+	echo "equiv $(1): PASS"
+endef
+
+.PHONY: equiv equiv-synth equiv-place equiv-bad
+
+equiv: equiv-synth equiv-place
+
+equiv-synth: $(EQUIV_SYNTH_NETLIST)
+	$(call equiv_run,synth,$(EQUIV_SYNTH_NETLIST),,0)
+
+equiv-place: $(RESULTS)/3_place.odb
+	$(call equiv_run,place,$(EQUIV_PLACED_NETLIST),$(EQUIV_SCAN_OUTPUTS),0)
+
+# Plant one changed gate in the placed netlist, which the checker must find (exit 1)
+equiv-bad: $(RESULTS)/3_place.odb
+	@mkdir -p $(dir $(EQUIV_BAD_NETLIST))
+	python3 $(XLAT_ROOT)/tests/cases/make_bad_netlist.py $(EQUIV_PLACED_NETLIST) $(EQUIV_BAD_NETLIST)
+	$(call equiv_run,bad,$(EQUIV_BAD_NETLIST),$(EQUIV_SCAN_OUTPUTS),1)
