@@ -89,7 +89,14 @@ module xlat_apb_slave (
 
   always_ff @(posedge response_clk) begin
     prdata_q <= response_data;
-    pslverr_q <= response_error;
+  end
+
+  // Hold the error flag known from reset on
+  always_ff @(posedge pclk) begin
+    if (preset)
+      pslverr_q <= 1'b0;
+    else if (finish)
+      pslverr_q <= response_error;
   end
 
   assign request = request_q;

@@ -62,9 +62,20 @@ module xlat_egress
 
   always_ff @(posedge output_clock) begin
     m_axis_tdata <= skid_full ? skid_data_q : out_data;
-    m_axis_tkeep <= skid_full ? skid_keep_q : out_keep;
-    m_axis_tlast <= skid_full ? skid_last_q : out_last;
-    m_axis_tuser <= skid_full ? skid_user_q : out_user;
+  end
+
+  // Clear the sideband in reset
+  // The receiver may sample keep, last and user without valid, so they are never left unknown.
+  always_ff @(posedge output_clock) begin
+    if (reset) begin
+      m_axis_tkeep <= '0;
+      m_axis_tlast <= 1'b0;
+      m_axis_tuser <= '0;
+    end else begin
+      m_axis_tkeep <= skid_full ? skid_keep_q : out_keep;
+      m_axis_tlast <= skid_full ? skid_last_q : out_last;
+      m_axis_tuser <= skid_full ? skid_user_q : out_user;
+    end
   end
 
   // Park a beat in the skid register
