@@ -80,7 +80,8 @@
       "+test=reset_clk",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=registers"
+      "+test=registers",
+      "+test=packet_limit"
     ]
   },
   "spec": "doc/interface.rst",

@@ -81,7 +81,8 @@ A packet has at least one byte and no length limit. ``s_axis_tready`` comes
 from a flip-flop and is forced low while ``rst_n`` is asserted inside the
 block, so no beat is accepted at the edge where the reset takes hold. It
 also goes low when the payload buffer is nearly full, when six packets are
-already in the block, or, before a packet's first beat, until four cycles
+already in the block (a packet counts until its last egress beat is
+taken), or, before a packet's first beat, until four cycles
 have passed since the previous packet's first beat was accepted. Bytes of
 ``s_axis_tdata`` whose ``tkeep`` bit is low are ignored.
 

@@ -39,7 +39,7 @@ stream and puts the template in front.
    * - ``xlat_encapsulator``
      - patches the template: lengths, DSCP, outer IPv4 checksum, UDP checksum and TEID
    * - ``xlat_head_queue``
-     - holds six heads until the packet's last egress beat is formed, and returns their credits
+     - holds six heads until the packet's last egress beat is formed, and counts six credits, each returned when a packet's last egress beat is taken
    * - ``xlat_payload_fifo``
      - 64 beats in four 64x64 register files, with each beat's last flag and byte count in flip-flops
    * - ``xlat_strip_aligner``
@@ -122,12 +122,15 @@ record, so its timing is the same from E5 on.
 Header window and record
 ------------------------
 
-The window holds ``HEADER_WINDOW_BYTES`` / 32 beats, four at the planned 128
-bytes. Each beat is written masked by its keep, and the beats after a
-packet's last beat are cleared, so the checks read zeros beyond the end.
-The record is taken at the edge after the window is complete or the packet
-has ended, so the next packet can refill the window at once. The record
-holds every field that the later stages need: the reason code from the
+The window spans ``HEADER_WINDOW_BYTES`` / 32 beats, four at the planned
+128 bytes. Only the bytes that the checks read are stored: the parts of
+beats 0 and 1 that hold the outer headers, all of beat 2, and the last
+beat is read straight from the ingress register while the checks run.
+Bytes after a packet's last byte read as zero, so a short packet fails a
+check in a fixed way. The checks run while the last window beat is in the
+ingress register, their results are registered at the next edge, and the
+record is captured one edge after that, so the next packet can refill the
+window at once. The record holds every field that the later stages need: the reason code from the
 parser's checks, the strip offset *S*, whether a lookup was launched, the
 inner traffic class, payload length, next header and hop limit, the low 32
 bits of the destination, the one's complement sum of the sixteen address
@@ -190,15 +193,17 @@ The outer header checksum is recomputed over the 20 extracted bytes, with
 Head-queue depth
 ~~~~~~~~~~~~~~~~
 
-A packet holds its head-queue entry from the acceptance of its first beat
-until its last egress beat is formed. At the latency limit of 15 cycles,
-a 128-byte packet's last beat is formed 15 + 3 = 18 cycles after its start,
-the credit reaches the ingress counter one cycle later and the registered
-ready needs one more. A start is admitted at most every four cycles, so
-the entry is held over ceil((18 + 2) / 4) = 5 start intervals, and the
-sixth entry is the one being admitted. The queue therefore has six
-entries, which sustains one start every four cycles even when closure
-uses the spare cycles.
+A packet holds a credit from the acceptance of its first beat until its
+last egress beat is taken, so a packet that waits in the egress registers
+still counts. Its head-queue entry is freed earlier, when that beat is
+formed, so six credits also bound the six entries. At the latency limit of
+15 cycles, a 128-byte packet's last beat is taken 15 + 3 = 18 cycles after
+its start, the credit reaches the ingress counter one cycle later and the
+registered ready needs one more. A start is admitted at most every four
+cycles, so the credit is held over ceil((18 + 2) / 4) = 5 start intervals,
+and the sixth credit is the one being admitted. The queue therefore has six
+entries and six credits, which sustains one start every four cycles even
+when closure uses the spare cycle.
 
 Payload path
 ------------

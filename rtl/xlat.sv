@@ -316,6 +316,7 @@ module xlat
     .head_write      (head_write),
     .head_in         (head_in),
     .credit_take     (start_accepted),
+    .credit_return   (packet_sent),
     .credit_available(credit_available),
     .patch_valid     (patch_valid),
     .patch_head      (patch_head),

@@ -8,6 +8,7 @@ module xlat_head_queue
   input  logic  head_write,
   input  head_t head_in,
   input  logic  credit_take,
+  input  logic  credit_return,
   output logic  credit_available,
   output logic  patch_valid,
   output head_t patch_head,
@@ -74,7 +75,7 @@ module xlat_head_queue
 
   // Count credits in use
   // The flag counts a take in this cycle, so it is valid for the ingress one cycle ahead.
-  assign credit_count_next = credit_count_q + {2'd0, credit_take} - {2'd0, insert_pop};
+  assign credit_count_next = credit_count_q + {2'd0, credit_take} - {2'd0, credit_return};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -90,7 +91,7 @@ module xlat_head_queue
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(head_write && !insert_pop && insert_count_q == 3'(HEAD_QUEUE_DEPTH)));
-      assert (!(credit_take && !insert_pop && credit_count_q == 3'(HEAD_QUEUE_DEPTH)));
+      assert (!(credit_take && !credit_return && credit_count_q == 3'(HEAD_QUEUE_DEPTH)));
       assert (!(patch_advance && patch_count_q == 3'd0));
       assert (!(insert_pop && insert_count_q == 3'd0));
     end
