@@ -21,7 +21,8 @@ RTL_SOURCES := $(foreach file,$(RTL_LIST),$(if $(filter /%,$(file)),$(file),$(XL
 RTL_INCLUDES := $(wildcard $(XLAT_ROOT)/rtl/*.svh $(XLAT_ROOT)/rtl/*.vh)
 LAYOUT_SETTINGS := $(XLAT_ROOT)/flow/config.mk $(XLAT_ROOT)/tools/flow.mk $(FLOW_SCRIPTS)/parasitics.tcl $(XLAT_SDC)
 
-.PHONY: all synth floorplan place cts grt route clean FORCE
+.PHONY: all synth floorplan place cts grt route final eco handoff signoff check-slvt check-drop test-signoff-checks \
+	clean FORCE
 all: cts
 
 # Write an input stamp that changes only with the content of its inputs
@@ -80,7 +81,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 place: $(RESULTS)/3_place.odb
 
 # Clock tree, timing and hold repair
-CTS_SCRIPTS := $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/cts_post.tcl $(FLOW_SCRIPTS)/report.tcl
+CTS_SCRIPTS := $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/cts_post.tcl $(FLOW_SCRIPTS)/report.tcl $(XLAT_ROOT)/constraints/xlat_shift.sdc
 $(eval $(call input_stamp,cts,$(RESULTS)/3_place.odb,$(STAMPS)/place.sha $(LAYOUT_SETTINGS) $(CTS_SCRIPTS),cts))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
@@ -95,7 +96,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 cts: $(RESULTS)/4_cts.odb
 
 # Global and detailed routing
-$(eval $(call input_stamp,grt,$(RESULTS)/4_cts.odb,$(STAMPS)/cts.sha $(LAYOUT_SETTINGS),grt))
+$(eval $(call input_stamp,grt,$(RESULTS)/4_cts.odb,$(STAMPS)/cts.sha $(LAYOUT_SETTINGS) $(FLOW_SCRIPTS)/grt_post.tcl,grt))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 	$(call stage_start,grt)
@@ -107,13 +108,73 @@ grt: $(RESULTS)/5_1_grt.odb
 
 $(eval $(call input_stamp,route,$(RESULTS)/5_1_grt.odb,$(STAMPS)/grt.sha $(LAYOUT_SETTINGS),route))
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+$(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
 	$(call stage_start,route)
-	$(ORFS_CMD) do-route
-	$(call PNR_RUN,$(FLOW_SCRIPTS)/export.tcl,5_export) XLAT_STAGE=5_route
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(ORFS_CMD) do-5_2_route
+	$(call PNR_RUN,$(FLOW_SCRIPTS)/export.tcl,5_export) XLAT_STAGE=5_2_route
+	$(MAKE) --no-print-directory picture XLAT_STAGE=5_2_route
 	$(call stage_end,route)
 
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_2_route.odb
+
+# Fill, final database, netlist, parasitics and GDS
+FINAL_SCRIPTS := $(FLOW_SCRIPTS)/report.tcl $(FLOW_SCRIPTS)/ir_early.tcl
+$(eval $(call input_stamp,final,$(RESULTS)/5_2_route.odb,$(STAMPS)/route.sha $(LAYOUT_SETTINGS) $(FINAL_SCRIPTS),final))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.sha
+	$(call stage_start,final)
+	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(ORFS_CMD) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(ORFS_CMD) do-gds
+	$(call PNR_RUN,$(FLOW_SCRIPTS)/report.tcl,6_report_stage) XLAT_STAGE=6_final
+	$(call PNR_RUN,$(FLOW_SCRIPTS)/ir_early.tcl,6_ir) XLAT_STAGE=6_final
+	$(MAKE) --no-print-directory picture XLAT_STAGE=6_final
+	$(call stage_end,final)
+
+final: $(RESULTS)/6_final.gds
+
+# Repair of the last timing misses on the routed layout
+# Sign-off's parasitics are read where a run left them newer than the layout.
+SIGNOFF_PARASITICS := $(XLAT_ROOT)/build/signoff/full/parasitics $(XLAT_ROOT)/build/signoff/slack/parasitics
+
+eco: $(RESULTS)/6_final.gds
+	$(call stage_start,eco)
+	$(call PNR_RUN,$(FLOW_SCRIPTS)/eco.tcl,6_eco) XLAT_SIGNOFF_PARASITICS='$(SIGNOFF_PARASITICS)'
+	if grep -q changed $(RESULTS)/6_eco.txt; then \
+		$(ORFS_CMD) do-gds && $(MAKE) --no-print-directory picture XLAT_STAGE=6_final; \
+	fi
+	$(call stage_end,eco)
+
+# Views for the top: GDS, LEF, Liberty and SPEF a corner, netlist and constraints
+HANDOFF := $(XLAT_BUILD)/handoff
+VIEW_SDC := $(XLAT_BUILD)/objects/xlat_views.sdc
+
+handoff: $(RESULTS)/6_final.gds
+	$(call stage_start,handoff)
+	mkdir -p $(HANDOFF) $(dir $(VIEW_SDC))
+	sed '/^[[:space:]]*set_driving_cell/d' $(XLAT_SDC) > $(VIEW_SDC)
+	for corner in slow typical fast; do \
+		$(call PNR_RUN,$(FLOW_SCRIPTS)/handoff.tcl,handoff_$$corner) XLAT_CORNER=$$corner XLAT_HANDOFF=$(HANDOFF) \
+			XLAT_VIEW_SDC=$(VIEW_SDC) || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/xlat.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/xlat.v
+	ls -l $(HANDOFF)
+	$(call stage_end,handoff)
+
+# Own checks beside sign-off
+SIGNOFF_REPORT ?= $(XLAT_ROOT)/build/signoff/full/report.json
+
+check-slvt:
+	python3 $(XLAT_ROOT)/scripts/check_slvt.py $(RESULTS)/6_final.v
+
+check-drop:
+	python3 $(XLAT_ROOT)/scripts/check_drop.py $(SIGNOFF_REPORT)
+
+test-signoff-checks:
+	$(MAKE) --no-print-directory -f $(XLAT_ROOT)/tests/cases/bad_signoff_checks.mk check-bad-signoff \
+		FINAL_NETLIST=$(RESULTS)/6_final.v SIGNOFF_REPORT=$(SIGNOFF_REPORT)
 
 # Draw a saved stage
 .PHONY: picture
@@ -126,4 +187,8 @@ picture:
 clean:
 	rm -rf $(XLAT_BUILD)/results $(XLAT_BUILD)/logs $(XLAT_BUILD)/reports $(XLAT_BUILD)/objects \
 		$(XLAT_BUILD)/stamps $(XLAT_BUILD)/synth $(XLAT_BUILD)/power_sources.toml \
-		$(XLAT_BUILD)/scan_chains.txt
+		$(XLAT_BUILD)/scan_chains.txt $(XLAT_BUILD)/handoff $(XLAT_BUILD)/cases
+
+# Continuous-integration and check targets
+include $(XLAT_ROOT)/ci.mk
+include $(XLAT_ROOT)/signoff.mk

@@ -29,6 +29,7 @@ export LAYER_PARASITICS_FILE = $(XLAT_FLOW)/parasitics.tcl
 export SYNTH_NETLIST_FILES = $(XLAT_BUILD)/synth/xlat.v
 export SDC_FILE = $(XLAT_SDC)
 export XLAT_SDC_FILE = $(XLAT_SDC)
+export XLAT_SHIFT_SDC = $(XLAT_ROOT)/constraints/xlat_shift.sdc
 
 # Floorplan
 export CORE_UTILIZATION = 48
@@ -62,3 +63,8 @@ export SETUP_SLACK_MARGIN = 0
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(XLAT_FLOW)/grt_post.tcl
+
+# Fill
+# Fillers alone go in after routing: decap cells placed then can break spacing to the wires.
+export FILL_CELLS = $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))

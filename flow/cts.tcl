@@ -21,3 +21,21 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $::macro_clock_pins] macro clock pins taken off the tree"
 
+# Free the template channel's clock rows
+# The floorplan blocks them for placement, and flow/cts_post.tcl puts the templates' clock buffers there.
+set templates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+        lappend templates [$inst getBBox]
+    }
+}
+set channel_x1 [tcl::mathfunc::min {*}[lmap box $templates { $box xMax }]]
+set channel_x2 [tcl::mathfunc::max {*}[lmap box $templates { $box xMin }]]
+set channel_y [tcl::mathfunc::min {*}[lmap box $templates { $box yMin }]]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] >= $channel_x1 && [$box xMax] <= $channel_x2 && [$box yMin] >= $channel_y} {
+        odb::dbBlockage_destroy $blockage
+        puts "cts: clock rows of the template channel freed"
+    }
+}

@@ -54,6 +54,8 @@ proc nearest_register {net x y} {
 # The buffer keeps the macro's pin load and wire off the leaf, and the macro's clock pin slew short.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set macro_clock_buffers {}
+set macro_clock_nets {}
 foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin_name net_name
     set inst [$block findInst $inst_name]
@@ -93,24 +95,135 @@ foreach entry $::macro_clock_pins {
     $buffer setLocation [expr {$pin_x + $outward * round(3.0 * $dbu)}] $pin_y
     $buffer setPlacementStatus PLACED
     $iterm connect $net
+    lappend macro_clock_buffers $buffer
+    lappend macro_clock_nets [list $buffer [$net getName]]
     puts [format "cts_post: %s/%s on %s above %s through %s, %.1f um from the leaf's nearest flop" $inst_name \
         $pin_name [$feed getName] [$best getName] [$buffer getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Fix the macros' clock buffers in place
+# The template channel has rows only beside the clk pins, and hold buffers legalized first would push the
+# clock buffers far from them.
+detailed_placement
+foreach buffer $macro_clock_buffers {
+    $buffer setPlacementStatus FIRM
 }
 
 # Read the constraints again behind the tree
 # Port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
-uplevel #0 [list source $::env(XLAT_SDC_FILE)]
+read_sdc -mode func $::env(XLAT_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Free scan_en for the repair
 # The functional constraints hold it at 0; left free, the shift paths between chain neighbours get hold repair too.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+
+# Average the registers' clock arrival
+proc mean_register_arrival {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    expr {$sum / $count}
+}
+
+# Read a macro's clock arrival
+proc macro_arrival {net_name} {
+    get_property [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] 0] arrival_max_rise
+}
+
+# Find the net above a tree buffer
+proc tree_parent {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            return [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    return ""
+}
+
+# Lift the macros' clock buffers up the tree
+# Hung one level above its leaf, a macro was clocked up to 100 ps after its registers, and each input then took
+# several hold buffers. A buffer climbs through tree buffers while that brings its macro nearer its aim.
+# Templates and FIFOs aim 50 ps early: their inputs need 50 ps of hold, their read data has 500 ps of slack,
+# and their hold buffers found no room by the template channel, so they ended far off on slow wires.
+set macro_lead {fakeram7_64x256 50.0 fakeregfile_64x64 50.0}
+proc macro_aim {buffer mean lead} {
+    set master ""
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set master [[[$iterm getInst] getMaster] getName]
+        }
+    }
+    expr {$mean - ([dict exists $lead $master] ? [dict get $lead $master] : 0.0)}
+}
+set settled {}
+for {set round 0} {$round < 8} {incr round} {
+    set mean [mean_register_arrival]
+    set moved {}
+    foreach entry $macro_clock_nets {
+        lassign $entry buffer net_name
+        set late [expr {[macro_arrival $net_name] - [macro_aim $buffer $mean $macro_lead]}]
+        set feed [[$buffer findITerm A] getNet]
+        set parent [tree_parent $feed]
+        if {$late <= 0 || $parent eq "" || $net_name in $settled} {
+            continue
+        }
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $parent
+        lappend moved [list $buffer $net_name $feed $late]
+    }
+    if {![llength $moved]} {
+        break
+    }
+    estimate_parasitics -placement
+    set mean [mean_register_arrival]
+    set undone 0
+    foreach entry $moved {
+        lassign $entry buffer net_name feed late
+        if {abs([macro_arrival $net_name] - [macro_aim $buffer $mean $macro_lead]) >= abs($late)} {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $feed
+            lappend settled $net_name
+            incr undone
+        }
+    }
+    if {$undone} {
+        estimate_parasitics -placement
+    }
+}
+set mean [mean_register_arrival]
+foreach entry $macro_clock_nets {
+    lassign $entry buffer net_name
+    puts [format "cts_post: %s from %s, %+.1f ps from the registers' mean arrival of %.1f ps, aim %+.1f ps" \
+        [$buffer getName] [[[$buffer findITerm A] getNet] getName] [expr {[macro_arrival $net_name] - $mean}] $mean \
+        [expr {[macro_aim $buffer $mean $macro_lead] - $mean}]]
+}
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup and hold at both corners
+# Add the shift mode
+# There the port resets reach their synchronizers as tester inputs, a hold check that the functional
+# constraints leave out.
+read_sdc -mode shift $::env(XLAT_SHIFT_SDC)
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners of both modes
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement

@@ -194,35 +194,65 @@ foreach band [list \
     create_blockage -region $band -soft
 }
 
+# Cut the rows across a box
+proc cut_rows {x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set cut 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= round($y1 * $dbu) || [$box yMin] >= round($y2 * $dbu)} {
+            continue
+        }
+        if {[$box xMax] <= round($x1 * $dbu) || [$box xMin] >= round($x2 * $dbu)} {
+            continue
+        }
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set row_x1 [$box xMin]
+        set row_x2 [$box xMax]
+        set row_y [$box yMin]
+        set hole_x1 [expr {$row_x1 + int(floor((round($x1 * $dbu) - $row_x1) / double($site_width))) * $site_width}]
+        set hole_x2 [expr {$row_x1 + int(ceil((round($x2 * $dbu) - $row_x1) / double($site_width))) * $site_width}]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($hole_x1 - $row_x1) / $site_width}]
+        set east_sites [expr {($row_x2 - $hole_x2) / $site_width}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $row_x1 $row_y $orient HORIZONTAL $west_sites $site_width
+        }
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $hole_x2 $row_y $orient HORIZONTAL $east_sites $site_width
+        }
+        incr cut
+    }
+    return $cut
+}
+
 # Cut the rows that cross the keep-out
 # Taps and rails follow the rows, so none may run through the monitor.
-set cut 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= round($keep_y1 * $dbu) || [$box yMin] >= round($keep_y2 * $dbu)} {
-        continue
-    }
-    set site [$row getSite]
-    set site_width [$site getWidth]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set row_x1 [$box xMin]
-    set row_x2 [$box xMax]
-    set row_y [$box yMin]
-    set hole_x1 [expr {$row_x1 + int(floor((round($keep_x1 * $dbu) - $row_x1) / double($site_width))) * $site_width}]
-    set hole_x2 [expr {$row_x1 + int(ceil((round($keep_x2 * $dbu) - $row_x1) / double($site_width))) * $site_width}]
-    odb::dbRow_destroy $row
-    set west_sites [expr {($hole_x1 - $row_x1) / $site_width}]
-    set east_sites [expr {($row_x2 - $hole_x2) / $site_width}]
-    if {$west_sites > 0} {
-        odb::dbRow_create $block ${name}_west $site $row_x1 $row_y $orient HORIZONTAL $west_sites $site_width
-    }
-    if {$east_sites > 0} {
-        odb::dbRow_create $block ${name}_east $site $hole_x2 $row_y $orient HORIZONTAL $east_sites $site_width
-    }
-    incr cut
-}
+set cut [cut_rows {*}$keepout]
 puts "floorplan: keep-out $keepout, $cut rows cut"
+
+# Clear the template channel of rows
+# The channel takes over a thousand M4 pins in under 6 um, and hold repair filled its rows with buffers for
+# them, so routing overflowed there. The top four rows stay for the clock buffers, beside the clk pins, whose
+# 25 fF take no long wire.
+set west_box [[lindex $templates 0] getBBox]
+set east_box [[lindex $templates 1] getBBox]
+set clock_rows 1.08
+set cut [cut_rows [um [$west_box xMax]] [expr {[um [$west_box yMin]] - $halo}] [um [$east_box xMin]] \
+    [expr {$core_ury - $clock_rows}]]
+puts [format "floorplan: template channel %.2f to %.2f um, %d rows cut" [um [$west_box xMax]] [um [$east_box xMin]] $cut]
+
+# Block the clock rows until the tree is built
+# Placement otherwise fills them, and flow/cts.tcl takes the blockage off. It stops short of the end caps that
+# tapcell puts at the halos, since a fixed cell under a blockage fails the placement check.
+set tap_width [um [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]]
+set clock_rows_x1 [expr {[um [$west_box xMax]] + $::env(MACRO_ROWS_HALO_X) + 2 * $tap_width}]
+set clock_rows_x2 [expr {[um [$east_box xMin]] - $::env(MACRO_ROWS_HALO_X) - 2 * $tap_width}]
+create_blockage -region [list $clock_rows_x1 [expr {$core_ury - $clock_rows}] $clock_rows_x2 $core_ury]
 
 # Order ports by name, then by bit
 proc ports_in_order {patterns} {

@@ -10,13 +10,17 @@ load_design $stage.odb $stage.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Count each macro at its access power
+# Count each macro at its Liberty power plus its access power, as sign-off does
+# The access power alone left out the Liberty's clock power, 50 mW in all and 5.5 mW for each FIFO, so the
+# estimate missed the drop at the FIFOs by half.
 set macro_mw [dict create fakeram_256x128 3.0 fakeram7_64x256 3.0 fakeram7_256x34 1.5 fakeregfile_64x64 1.5]
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $macro_mw $master]} {
-        set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_mw $master] * 1e-3}] -corner typical
+        set liberty [lindex [sta::instance_power [get_cells [$inst getName]] [sta::find_scene typical]] 3]
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$liberty + [dict get $macro_mw $master] * 1e-3}] \
+            -corner typical
     }
 }
 report_power -corner typical

@@ -18,13 +18,16 @@ odb::dbObstruction_create $block [$tech findLayer M9] \
 
 # Lay the core grid
 # M5 straps every 2.7 um: at 5.4, as the platform has them, the rails' via stacks left 2.8% of early drop.
-# M8 and M9 straps alternate every 5 um, so each 20 um bump footprint holds two straps of its own net.
+# M8 and M9 straps, at the LEF's widest 2 um, alternate every 3 um at the least spacing from 7.5 um in, so each
+# 20 um bump footprint holds three or four straps of its own net. Every 5 um from 17.5 um in, they left the
+# south-edge FIFOs, 50 um from the nearest VDD bumps and 28 mW with their Liberty power, with 3.6% of drop at
+# sign-off. The keep-out's own VDD straps no longer fit in the gaps, and the mesh now runs close round it.
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
 set top_width 2.0
-set top_pitch 10.0
-set top_first 17.5
+set top_pitch 6.0
+set top_first 7.5
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -36,17 +39,22 @@ add_pdn_stripe -grid core -layer M8 -width $top_width -pitch $top_pitch \
 add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch \
     -spacing [expr {$top_pitch / 2 - $top_width}] -offset [expr {$top_first - $core_x}]
 
-# Add VDD straps around the keep-out
-# The monitor's own bump sits over it, so its surroundings draw on the four diagonal VDD bumps. Two M8 and
-# two M9 straps run in the gaps of the mesh just outside the keep-out and cross the straps of those bumps.
-# pdngen drops them as too close to the mesh from 0.9 um up, so they are 0.5 um wide.
-lassign {162.5 62.5 187.5 87.5} keep_x1 keep_y1 keep_x2 keep_y2
-set ring_gap [expr {$top_pitch / 4}]
-set ring_width 0.5
-add_pdn_stripe -grid core -layer M8 -width $ring_width -nets VDD -number_of_straps 2 \
-    -pitch [expr {$keep_y2 - $keep_y1 + 2 * $ring_gap}] -offset [expr {$keep_y1 - $ring_gap - $core_y}]
-add_pdn_stripe -grid core -layer M9 -width $ring_width -nets VDD -number_of_straps 2 \
-    -pitch [expr {$keep_x2 - $keep_x1 + 2 * $ring_gap}] -offset [expr {$keep_x1 - $ring_gap - $core_x}]
+# Double the M5 straps across the FIFO register files
+# Each draws 7 mW through thin M4 bars and the 0.12 um M5 straps above them, which left 5 mV more drop at its
+# pins than at the cells beside it. The added straps lie midway between the others and run the core's height.
+set fifo_sides {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+        set box [$inst getBBox]
+        lappend fifo_sides [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+    }
+}
+set fifo_x1 [tcl::mathfunc::min {*}$fifo_sides]
+set fifo_x2 [tcl::mathfunc::max {*}$fifo_sides]
+set middle [expr {0.3 + 1.35}]
+set first [expr {$middle + 2.7 * ceil(($fifo_x1 - $core_x - $middle) / 2.7)}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset $first \
+    -number_of_straps [expr {int(($fifo_x2 - $core_x - $first) / 2.7) + 1}]
 
 # Join the layers
 # Above M6 the default via arrays break the deck's cut spacing, hence the cut pitches.

@@ -4,7 +4,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(XLAT_STAGE)
 load_design $stage.odb $stage.sdc
-estimate_parasitics -placement
+
+# Read the extracted parasitics of a routed stage, else estimate
+set spef [file join $::env(RESULTS_DIR) $stage.spef]
+if {[file exists $spef]} {
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -45,6 +53,9 @@ set summary [format "%s: %d cells (%d buffers, %d registers), %d taps, %d macros
 # Flavours of the cells
 set flavours [dict create L 0 R 0 SL 0]
 foreach inst [$block getInsts] {
+    if {[regexp {^(TAPCELL|FILL|DECAP)} [[$inst getMaster] getName]]} {
+        continue
+    }
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
         dict incr flavours $flavour
     }

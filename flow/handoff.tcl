@@ -1,0 +1,36 @@
+# Hand-off views of one corner
+
+set view_corner $::env(XLAT_CORNER)
+set out $::env(XLAT_HANDOFF)
+
+# Load the corner's Liberty alone
+# With several corners in one session, every timing view gets the slow clock-to-output.
+set ::env(CORNERS) $view_corner
+set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+
+# Extract and write the corner's parasitics
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/xlat_$view_corner.spef
+read_spef $out/xlat_$view_corner.spef
+
+# Read the constraints behind the tree, without port drivers
+# write_timing_model counts an input's driving cell into every arc, so the copy leaves set_driving_cell out.
+set ::clock_tree_built 1
+uplevel #0 [list source $::env(XLAT_VIEW_SDC)]
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+
+# Write the timing view
+write_timing_model -corner $view_corner -library_name xlat_$view_corner -cell_name xlat $out/xlat_$view_corner.lib
+
+# Write the corner-free views once, from the slow session
+if {$view_corner eq "slow"} {
+    write_abstract_lef $out/xlat.lef
+    write_sdc $out/xlat.sdc
+}
+puts "handoff: $view_corner views written to $out"
