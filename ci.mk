@@ -3,7 +3,7 @@
 include $(XLAT_ROOT)/tools/equiv.mk
 
 CI_THREADS ?= 4
-CI_MUTANTS ?= 0
+CI_MUTANTS ?= 1
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/xlat.toml
 CHECK_OPENROAD ?= $(shell command -v openroad)
@@ -67,7 +67,7 @@ endef
 
 # The sign-off configuration includes the supply feed points, which the floorplan writes
 signoff-bench: $(RESULTS)/2_floorplan.odb
-	$(call signoff_run,--only lock$(EQUIV_COMMA)design$(EQUIV_COMMA)bench,ci-bench)
+	$(call signoff_run,--only lock$(EQUIV_COMMA)design$(EQUIV_COMMA)bench$(EQUIV_COMMA)coverage,ci-bench)
 
 signoff-early: $(RESULTS)/3_place.odb
 	$(call signoff_run,--early $(PLACED_DEF),ci-early)

@@ -20,7 +20,6 @@ XCHECK_PATCH := $(SIGNOFF_SIM_ROOT)/tests/cases/xcheck_no_tvalid_reset.patch
 
 .PHONY: scan-sim scan-sim-bad xcheck xcheck-bad
 
-signoff: scan-sim xcheck
 
 # Run a simulation with its lines shown as they come, and time it
 # $(1) is the command, $(2) the log. The shell is left with status and seconds set.
@@ -99,3 +98,36 @@ xcheck-bad:
 	@sed 's|^rtl/|$(XCHECK_BUILD)/bad/rtl/|' $(SIGNOFF_SIM_ROOT)/rtl/files.f > $(XCHECK_BUILD)/bad/files.f
 	@cd $(SIGNOFF_SIM_ROOT) && $(call sim_timed,$(call xcheck_sim_cmd,$(XCHECK_BUILD)/bad/files.f),$(XCHECK_BUILD)/bad.log); \
 	$(call expect_fail,xcheck-bad,$(XCHECK_BUILD)/bad.log,'XCHECK FAIL' 'm_axis_tvalid is unknown')
+
+# Whole sign-off
+# Every step runs, and the target fails at the end if any failed. SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_OPTIONS ?=
+SIGNOFF_STEPS := eco handoff signoff-run check-slvt check-drop check-floorplan-final scan-sim xcheck \
+	test-signoff-checks scan-sim-bad xcheck-bad
+SIGNOFF_LOGS := $(SIGNOFF_SIM_ROOT)/build/signoff-steps
+
+.PHONY: signoff signoff-run check-floorplan-final
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/summary.txt; passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: $$step"; start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then verdict=PASS; passed=$$((passed + 1)); \
+		else verdict=FAIL; failed=$$((failed + 1)); tail -n 20 $(SIGNOFF_LOGS)/$$step.log | sed 's/^/  | /'; fi; \
+		printf "%-4s  %-24s %5d s\n" $$verdict $$step $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	done; \
+	cat $(SIGNOFF_LOGS)/summary.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Run the sign-off command on the final layout
+# An open verdict passes here only when every failing item is on signoff/pending.
+signoff-run: eco
+	@mkdir -p $(SIGNOFF_SIM_ROOT)/build/signoff; set -o pipefail; \
+	signoff run signoff/xlat.toml --out build/signoff/full -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) 2>&1 \
+		| tee $(SIGNOFF_SIM_ROOT)/build/signoff/full.log
+
+# Hold the final layout to the floorplan targets
+check-floorplan-final: eco
+	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(RESULTS)/6_final.def
