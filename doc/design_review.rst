@@ -87,7 +87,7 @@ First round
    * - B1
      - One M8 and M9 strap per bump row and column could not hold the drop limit.
      - high
-     - M8 and M9 straps of both nets alternate at about 10 um per net, with extra straps around the keep-out, and an early drop analysis at the first placement.
+     - M8 and M9 straps of both nets alternate every 3 um (6 um per net), the mesh runs close round the keep-out, and an early drop analysis runs at the first placement.
      - early drop analysis at placement; the sign-off drop analysis on every routed layout
    * - B2
      - M9 straps through a bump column shorted the rails, and one crossed the monitor's footprint.

@@ -377,10 +377,13 @@ is VDD where *i* + *j* is even and VSS where it is odd. Each bump reaches
 the block over a 20 x 20 um footprint and connects only to the M9 straps of
 its own net that cross it. The site at (175, 75) feeds the monitor, so no
 M9 of this block lies under its footprint, and VDD loses a feed where the
-datapath draws most. M8 and M9 straps of both nets alternate at about 10
-um per net, so every bump finds several straps of its net. Below them the
-grid has M1 and M2 rails, M5 and M6 straps, M7 straps to reach M8, and
-extra straps around the keep-out towards the four nearest VDD sites.
+datapath draws most. M8 and M9 straps of both nets, 2 um wide, alternate every 3 um (6 um per
+net), so every bump footprint holds three or four straps of its net.
+Below them the grid has M1 and M2 rails, M5 and M6 straps, with the M5
+straps doubled across the payload register files, and M7 straps to reach
+M8. The mesh runs close round the keep-out, so the straps that pass it
+carry current from the four nearest VDD sites. Separate straps round the
+keep-out were tried first and no longer fit between the denser straps.
 
 The drop limit is 3% per rail at 1.25 times the workload's power, which is
 2.4% at the workload's own power because static drop is linear in current.
