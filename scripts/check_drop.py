@@ -45,7 +45,7 @@ def main():
     failed = 0
     for net, share in sorted(drops.items()):
         scaled = POWER_SCALE * share
-        detail = f"{net}: {scaled:.2f}% at {POWER_SCALE:g} x power ({share:.2f}% at the workload's), {LIMIT_PCT:g}% allowed"
+        detail = f"{net}: {scaled:.3f}% at {POWER_SCALE:g} x power ({share:.3f}% at the workload's), {LIMIT_PCT:g}% allowed"
         verdict = "PASS" if scaled <= LIMIT_PCT else "FAIL"
         failed += verdict == "FAIL"
         print(f"{verdict}  drop_at_125pct         {detail}")
