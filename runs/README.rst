@@ -61,6 +61,17 @@ total, and DRC is the router's markers after detailed routing.
      - 7,521
      - 46,006
      - r04_eco_signoff.rst
+   * - r05
+     - make signoff with ``--record``: SIGNOFF PASS, every own check passes
+     - +64.5
+     - 0
+     - +5.1
+     - not kept
+     - 0
+     - 7,521
+     - 46,006
+     - r05_signed_off.rst
 
-``signoff.csv`` is written by the sign-off command with ``--record`` and
-holds the figures that later runs are compared with.
+``signoff.csv`` is generated: the sign-off command writes it in a run with
+``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), here run r05, and
+later runs are held to its figures.
