@@ -336,11 +336,24 @@ Floorplan
 ---------
 
 The outline is a rectangle of about 3:2, long side west to east, sized so
-that cells and macros fill 48% of the core. The first estimate is 7,000
+that cells and macros fill 48% of the core. The first estimate was 7,000
 um\ :sup:`2` of cells and 11,170 um\ :sup:`2` of macros (4 x 375 + 4 x 1,404
 + 2 x 1,556 + 4 x 234), which gives 37,850 um\ :sup:`2`, about 240 x 160
-um. The floorplan script recomputes the size from the synthesized netlist
-and the outline is fixed at RTL freeze.
+um.
+
+The outline was derived once, from the synthesis of the frozen RTL (commit
+1546744), and is fixed since. That netlist holds 5,926.3 um\ :sup:`2` of
+cells and 11,166.7 um\ :sup:`2` of macros, so a core of 17,093.0 / 0.48 =
+35,610 um\ :sup:`2` is needed. At 3:2 that is 231.11 x 154.07 um. The core
+width is rounded up to the 0.432 um step where sites and the M2 to M5
+tracks meet, and the height to a whole number of 2.16 um rows (72), which
+gives a core of 231.12 x 155.52 um. A margin of 2.16 um on every side makes
+the die 235.44 x 159.84 um (37,632.7 um\ :sup:`2`, 1.473:1), with the core
+from (2.16, 2.16) to (233.28, 157.68) um. The flow settings hold these
+figures (``DIE_AREA`` and ``CORE_AREA``), so a later netlist never moves
+the outline. The utilization that a later netlist reaches in this core is
+reported as a figure, and the floorplan check holds it within 4 points of
+48%.
 
 .. list-table::
    :header-rows: 1

@@ -32,9 +32,9 @@ export XLAT_SDC_FILE = $(XLAT_SDC)
 export XLAT_SHIFT_SDC = $(XLAT_ROOT)/constraints/xlat_shift.sdc
 
 # Floorplan
-export CORE_UTILIZATION = 48
-export CORE_ASPECT_RATIO = 0.667
-export CORE_MARGIN = 2.16
+# The outline was sized at RTL freeze from the synthesized netlist at 48% and is fixed since.
+export DIE_AREA = 0 0 235.44 159.84
+export CORE_AREA = 2.16 2.16 233.28 157.68
 export POST_FLOORPLAN_TCL = $(XLAT_FLOW)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(XLAT_FLOW)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -50,6 +50,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -random_seed 7
 export POST_GLOBAL_PLACE_TCL = $(XLAT_FLOW)/scan_stitch.tcl
 export XLAT_SCAN_CHAINS = $(XLAT_BUILD)/scan_chains.txt
+export XLAT_SCAN_CHAINS_CTS = $(XLAT_BUILD)/scan_chains_cts.txt
 export XLAT_SYNC_PATTERN = *sync*
 
 # Clock tree
@@ -64,6 +65,9 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(XLAT_FLOW)/grt_post.tcl
+# The stock step repairs every end to the hold margin once more, by placement-time delays of the tree's own
+# buffers; flow/grt_post.tcl repairs by the routes instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Fill
 # Fillers alone go in after routing: decap cells placed then can break spacing to the wires.

@@ -9,17 +9,25 @@ proc um {value} {
     expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}
 }
 
-# Round up to a grid
-proc snap_up {value grid} {
-    expr {ceil($value / $grid - 1e-9) * $grid}
-}
-
 # Round to the nearest line of an offset grid
 proc snap_near {value grid offset} {
     expr {round(($value - $offset) / $grid) * $grid + $offset}
 }
 
-# Sum the areas of the synthesized netlist
+# Read the outline frozen at RTL freeze
+# DIE_AREA and CORE_AREA in the flow settings hold it, so a changed netlist never moves it.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set core_llx [um [$core xMin]]
+set core_lly [um [$core yMin]]
+set core_urx [um [$core xMax]]
+set core_ury [um [$core yMax]]
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+
+# Report today's utilization of the frozen core
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -31,32 +39,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-# Size the core at 48 percent, 3:2, west to east
-# Widths step by 0.432 um and heights by 2.16 um, where sites, rows and the M2 to M5 tracks all meet.
-set utilization 0.48
-set aspect 1.5
-set margin 2.16
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap_up [expr {sqrt($core_target * $aspect)}] 0.432]
-set core_height [snap_up [expr {$core_width / $aspect}] 2.16]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-set core_llx $margin
-set core_lly $margin
-set core_urx [expr {$margin + $core_width}]
-set core_ury [expr {$margin + $core_height}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, target core %.1f um2" $cell_area $macro_area $core_target]
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
-    $die_width $die_height $core_width $core_height \
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, utilization %.1f%%" $cell_area $macro_area \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-
-# Rebuild the rows and tracks on the sized outline
-# The stock step sizes the die from CORE_UTILIZATION alone; this outline replaces it, snapped and 3:2.
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_llx $core_lly $core_urx $core_ury] \
-    -site $::env(PLACE_SITE)
-source $::env(MAKE_TRACKS)
 
 # Find the macros by master name
 proc macros_of {master_name} {
@@ -127,11 +112,12 @@ if {$x > 155.0} {
     error "floorplan: the context macros end at x = $x um, east of 155 um"
 }
 
-# Lay the template pair against the north-east corner, east of x = 160 um
-# On a narrower die the channel gives way, down to what the pins need for their vias.
+# Lay the template pair against the north-east corner, east of the context macros
+# Its 10 um channel takes over a thousand M4 pins. At 5.8 um, with the pair east of x = 160 um, the global
+# router overflowed there by 236 tracks. On a narrower die the channel gives way, down to what the pins need.
 set template_gap 0.5
 set template_channel 10.0
-set template_west 160.5
+set template_west 155.5
 lassign [master_size fakeram7_64x256] template_width template_height
 set template_y [expr {$core_ury - $template_gap - $template_height}]
 set template_x [expr {$core_urx - $template_gap - 2 * $template_width - $template_channel}]
@@ -141,7 +127,7 @@ if {$template_x < $template_west} {
     puts [format "floorplan: template channel narrowed to %.2f um" $template_channel]
 }
 if {$template_channel < 4.0 || $template_y < 110.0} {
-    error "floorplan: the template pair does not fit east of x = 160 um and above y = 110 um"
+    error "floorplan: the template pair does not fit east of x = $template_west um and above y = 110 um"
 }
 place_pair [lindex $templates 0] [lindex $templates 1] $template_x $template_y $template_channel
 
@@ -245,6 +231,15 @@ set clock_rows 1.08
 set cut [cut_rows [um [$west_box xMax]] [expr {[um [$west_box yMin]] - $halo}] [um [$east_box xMin]] \
     [expr {$core_ury - $clock_rows}]]
 puts [format "floorplan: template channel %.2f to %.2f um, %d rows cut" [um [$west_box xMax]] [um [$east_box xMin]] $cut]
+
+# Thin the cells below the template channel's mouth
+# Every route from the channel's pins leaves through its south end, and cells packed under it took the
+# vertical tracks there.
+set mouth_x1 [expr {[um [$west_box xMax]] - 3.0}]
+set mouth_x2 [expr {[um [$east_box xMin]] + 3.0}]
+set mouth_y2 [expr {[um [$west_box yMin]] - $halo}]
+create_blockage -region [list $mouth_x1 [expr {$mouth_y2 - 12.0}] $mouth_x2 $mouth_y2] -max_density 40
+puts [format "floorplan: cells held to 40%% from x = %.2f to %.2f um below the template channel" $mouth_x1 $mouth_x2]
 
 # Block the clock rows until the tree is built
 # Placement otherwise fills them, and flow/cts.tcl takes the blockage off. It stops short of the end caps that

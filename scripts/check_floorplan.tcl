@@ -232,23 +232,27 @@ check outline {
     list [expr {abs($ratio - 1.5) <= 0.1}] $detail
 }
 
-# Check the utilization setting
-check utilization_setting {
+# Check the outline setting against the outline frozen at RTL freeze
+check outline_setting {
     set handle [open $flow_config]
     set config [read $handle]
     close $handle
-    set utilization [read_make_variable $config CORE_UTILIZATION]
-    if {$utilization ne ""} {
-        list [expr {$utilization == 48}] "CORE_UTILIZATION = $utilization in $flow_config (48 wanted)"
-    } elseif {[read_make_variable $config CORE_AREA] ne ""} {
-        list 1 "CORE_AREA is given in $flow_config, so only the measured figure applies"
-    } else {
-        list 0 "$flow_config sets neither CORE_UTILIZATION nor CORE_AREA"
+    set die_setting ""
+    regexp -line {^\s*(?:export\s+)?DIE_AREA\s*[:?]?=\s*(.+?)\s*$} $config -> die_setting
+    set frozen {0 0 235.44 159.84}
+    set measured [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+    set same 1
+    foreach want $frozen setting $die_setting got $measured {
+        if {![string is double -strict $setting] || abs($setting - $want) > 1e-6 || abs($got - $want) > 1e-6} {
+            set same 0
+        }
     }
+    list $same "DIE_AREA = '$die_setting' in $flow_config, die [format {%.2f %.2f %.2f %.2f} {*}$measured] (frozen at $frozen)"
 }
 
 # Measure the utilization, with taps, fill and end caps left out
-# Allow 4 points either way, since scan flops and placement buffers come in after the core is sized at 48%.
+# Allow 4 points either way around the 48% at which the frozen outline was sized, since scan flops and
+# repair buffers come in after synthesis.
 check utilization {
     set cell_area 0.0
     set macro_area 0.0
@@ -541,18 +545,63 @@ check scan_chain_wiring {
     list [expr {![llength $problems]}] [expr {[llength $problems] ? "[llength $problems] problems: [first_few $problems]" : "every flop on its chain's clock, each chain from scan_in to scan_out"}]
 }
 
-# Keep synchronizers out of chain middles and ends
-check scan_synchronizers {
-    set problems {}
+# Count every register of the layout in a chain
+check scan_coverage {
+    set listed [dict create]
     dict for {number chain} $chains {
-        set position 0
         foreach name [dict get $chain flops] {
-            if {$position > 0 && [string match $sync_pattern $name]} { lappend problems "$name at place $position of chain $number" }
-            incr position
+            set inst [find_instance $block $name]
+            if {$inst ne "NULL"} { dict set listed [$inst getName] 1 }
         }
     }
-    if {![dict size $chains]} { lappend problems "no chains" }
-    list [expr {![llength $problems]}] [expr {[llength $problems] ? [first_few $problems] : "no flop matching $sync_pattern past a chain's start"}]
+    set outside {}
+    set registers 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} [[$inst getMaster] getName]]} continue
+        incr registers
+        if {![dict exists $listed [$inst getName]]} { lappend outside [$inst getName] }
+    }
+    set detail "[expr {$registers - [llength $outside]}] of $registers registers in the chains"
+    if {[llength $outside]} { append detail ", outside: [first_few $outside]" }
+    list [expr {$registers > 0 && ![llength $outside]}] $detail
+}
+
+# Follow each synchronizer's first stage by its own second stage
+# A first stage matches the pattern and drives the D pin of the next pattern flop through buffers only.
+check scan_synchronizers {
+    set problems {}
+    set pairs 0
+    dict for {number chain} $chains {
+        set flops [dict get $chain flops]
+        foreach name $flops next [concat [lrange $flops 1 end] [list ""]] {
+            if {![string match $sync_pattern $name]} continue
+            set inst [find_instance $block $name]
+            if {$inst eq "NULL" || [$inst findITerm QN] eq "NULL"} continue
+            set feeds {}
+            set visit [list [[$inst findITerm QN] getNet]]
+            while {[llength $visit]} {
+                set visit [lassign $visit net]
+                if {$net eq "NULL"} continue
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} continue
+                    set load [$iterm getInst]
+                    if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+                        lappend visit [[$load findITerm Y] getNet]
+                    } elseif {[[$iterm getMTerm] getName] eq "D"} {
+                        lappend feeds [$load getName]
+                    }
+                }
+            }
+            if {[llength $feeds] != 1 || ![string match $sync_pattern [lindex $feeds 0]]} continue
+            incr pairs
+            set next_inst [expr {$next eq "" ? "NULL" : [find_instance $block $next]}]
+            if {$next_inst eq "NULL" || [$next_inst getName] ne [lindex $feeds 0]} {
+                lappend problems "$name in chain $number is followed by [expr {$next eq {} ? {scan_out} : $next}], not [lindex $feeds 0]"
+            }
+        }
+    }
+    if {!$pairs} { lappend problems "no synchronizer first stage found in the chains" }
+    list [expr {![llength $problems]}] [expr {[llength $problems] ? [first_few $problems] : "$pairs first stages, each followed by its own second stage"}]
 }
 
 finish
