@@ -1,5 +1,10 @@
 # Clock tree completion, timing and hold repair
 
+# Reorder the scan chains along the built tree
+# Stitched by place before the tree existed, chain neighbours sat under different leaf buffers, and the
+# skew between them cost thousands of hold buffers on the shift paths.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 set block [ord::get_db_block]
 
 # Walk a clock net down through tree buffers to the nets that clock registers

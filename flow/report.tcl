@@ -112,10 +112,84 @@ foreach pin [expr {$built ? [all_registers -clock_pins] : {}}] {
     }
 }
 
+# Count the cells by class
+# Classes go by master and by the names that the tree builder, repair and scan stitching give.
+set classes [dict create registers 0 clock_gates 0 logic 0 clock_tree 0 hold_buffers 0 repair_buffers 0 \
+    port_buffers 0 scan_buffers 0 taps 0 fill 0]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    } elseif {[string match TAPCELL* $master]} {
+        dict incr classes taps
+    } elseif {[regexp {^(FILL|DECAP)} $master]} {
+        dict incr classes fill
+    } elseif {[regexp {^(DFF|SDF)} $master]} {
+        dict incr classes registers
+    } elseif {[string match ICG* $master]} {
+        dict incr classes clock_gates
+    } elseif {[regexp {^(clkbuf|clkload|clkinv)|_clock_buffer$} $name]} {
+        dict incr classes clock_tree
+    } elseif {[string match hold* $name]} {
+        dict incr classes hold_buffers
+    } elseif {[regexp {^(input|output)[0-9]+$} $name]} {
+        dict incr classes port_buffers
+    } elseif {[regexp {^scan_} $name]} {
+        dict incr classes scan_buffers
+    } elseif {[regexp {^(rebuffer|split|load_slew|max_cap|max_length|wire|gate_sizing)} $name]} {
+        dict incr classes repair_buffers
+    } else {
+        dict incr classes logic
+    }
+}
+
+# Sort the hold buffers by the pins at the end of their path
+# A path ends at the first pin past the buffers: a scan input, a register's data pin, a macro or a port.
+set hold_kinds [dict create scan 0 register 0 macro 0 port 0 other 0]
+foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+        continue
+    }
+    set ends {}
+    set visit [list [[$inst findITerm Y] getNet]]
+    while {[llength $visit]} {
+        set visit [lassign $visit net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[$net getBTermCount]} {
+            lappend ends port
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set load_master [$load getMaster]
+            if {[$load_master isBlock]} {
+                lappend ends macro
+            } elseif {[regexp {^(BUF|HB)} [$load_master getName]]} {
+                lappend visit [[$load findITerm Y] getNet]
+            } elseif {[regexp {^(DFF|SDF)} [$load_master getName]]} {
+                lappend ends [expr {[[$iterm getMTerm] getName] eq "SI" ? "scan" : "register"}]
+            } else {
+                lappend ends other
+            }
+        }
+    }
+    set ends [lsort -unique $ends]
+    dict incr hold_kinds [expr {[llength $ends] == 1 ? [lindex $ends 0] : "other"}]
+}
+set class_line [join [lmap {key value} $classes { string cat "$key $value" }] ", "]
+set hold_line [join [lmap {key value} $hold_kinds { string cat "$key $value" }] ", "]
+
 # Print the figures
 set channel [open $out a]
 puts $channel "\n==== summary"
 puts $channel $summary
+puts $channel "cells by class: $class_line"
+puts $channel "hold buffers by path end: $hold_line"
 puts $channel "flavours: L [dict get $flavours L], R [dict get $flavours R], SL [dict get $flavours SL]"
 puts $channel [format "clock slew: worst register pin %.1f ps, macro pins:" $register_slew]
 foreach line $macro_slews {
@@ -128,6 +202,8 @@ report_worst_slack -min >> $out
 report_tns -min >> $out
 report_design_area >> $out
 puts "report: $summary"
+puts "report: cells by class: $class_line"
+puts "report: hold buffers by path end: $hold_line"
 puts "report: flavours L [dict get $flavours L], R [dict get $flavours R], SL [dict get $flavours SL]"
 puts [format "report: clock slew, worst register pin %.1f ps, worst macro pin %.1f ps" $register_slew \
     [tcl::mathfunc::max 0 {*}[lmap line $macro_slews { lindex $line 1 }]]]

@@ -7,22 +7,6 @@ set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
-# Find the pin that drives a net
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-# Find the centre of an instance
-proc centre_of {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # Add a buffer at a place, from one net to another
 proc add_buffer {master name input output x y} {
     set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
@@ -75,22 +59,13 @@ proc serpentine {flops band} {
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
-# Cut an ordered list into pieces of even length
-proc cut_even {items count} {
-    set pieces {}
-    set total [llength $items]
-    for {set piece 0} {$piece < $count} {incr piece} {
-        set first [expr {$piece * $total / $count}]
-        set last [expr {($piece + 1) * $total / $count - 1}]
-        lappend pieces [lrange $items $first $last]
-    }
-    return $pieces
-}
-
-# Seven chains on clk, one on pclk
+# Seven chains on clk, one on pclk, each synchronizer's stages side by side
 set band [expr {10 * $dbu}]
-set chains [concat [cut_even [serpentine [dict get $domains clk] $band] 7] \
-    [list [serpentine [dict get $domains pclk] $band]]]
+set pairs [synchronizer_pairs [concat [dict get $domains clk] [dict get $domains pclk]] $::env(XLAT_SYNC_PATTERN)]
+puts "scan_stitch: [dict size $pairs] synchronizers chained first stage, then second stage"
+set clk_order [keep_pairs_together [serpentine [dict get $domains clk] $band] $pairs]
+set pclk_order [keep_pairs_together [serpentine [dict get $domains pclk] $band] $pairs]
+set chains [concat [cut_between_pairs [cut_even $clk_order 7] $pairs] [list $pclk_order]]
 
 # Stitch each chain from scan_in to scan_out
 set report [open $::env(XLAT_SCAN_CHAINS) w]

@@ -3,8 +3,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-source [file join [file dirname [info script]] scan_trace.tcl]
-
 # Make sure scan_en has a net
 set scan_en [$block findBTerm scan_en]
 if {$scan_en eq "NULL"} {
@@ -19,7 +17,6 @@ if {$scan_en_net eq "NULL"} {
 # Swap plain rising flops for their scan twins
 # SDFH stores D through QN as DFFHQN does, so function and polarity stay; only SE and SI are new.
 set swapped 0
-set kept_sync 0
 set kept_other [dict create]
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -27,15 +24,6 @@ foreach inst [$block getInsts] {
         if {[regexp {^(DFF|SDF|DHL|DLL)} $master_name]} {
             dict incr kept_other $master_name
         }
-        continue
-    }
-
-    # Leave synchronizer stages out of the chains
-    set clock [clock_root [[$inst findITerm CLK] getNet]]
-    set upstream [source_register [[$inst findITerm D] getNet]]
-    set crossing [expr {$upstream ne "" && [clock_root [[$upstream findITerm CLK] getNet]] ne $clock}]
-    if {[string match $::env(XLAT_SYNC_PATTERN) [$inst getName]] || $crossing} {
-        incr kept_sync
         continue
     }
 
@@ -62,7 +50,12 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-puts "scan_swap: $swapped flops swapped to SDFH, $kept_sync synchronizer stages left plain"
+puts "scan_swap: $swapped flops swapped to SDFH"
+
+# Stop on any other register, since every flop must join a chain
 dict for {master count} $kept_other {
-    puts "scan_swap: $count of $master left as they are"
+    puts "scan_swap: $count of $master have no scan twin"
+}
+if {[dict size $kept_other]} {
+    error "scan_swap: registers without a scan twin are left"
 }

@@ -311,4 +311,58 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# Trace the scan chains from the ports and count every register on them
+# The walk follows each scan_in through buffers to a scan input, then from each QN to the next scan input.
+check scan_chains {
+    set on_chain [dict create]
+    set problems {}
+    set chain_count 0
+    foreach bterm [$block getBTerms] {
+        if {![string match {scan_in*} [$bterm getName]]} continue
+        incr chain_count
+        set net [$bterm getNet]
+        set length 0
+        for {set step 0} {$step < 100000} {incr step} {
+            set next ""
+            set visit [list $net]
+            while {[llength $visit] && $next eq ""} {
+                set visit [lassign $visit current]
+                if {$current eq "NULL"} continue
+                foreach iterm [$current getITerms] {
+                    if {[$iterm isOutputSignal]} continue
+                    set load [$iterm getInst]
+                    if {[[$iterm getMTerm] getName] eq "SI"} {
+                        set next $load
+                    } elseif {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+                        lappend visit [[$load findITerm Y] getNet]
+                    }
+                }
+            }
+            if {$next eq ""} break
+            if {[dict exists $on_chain [$next getName]]} {
+                lappend problems "[$next getName] reached twice"
+                break
+            }
+            dict set on_chain [$next getName] [$bterm getName]
+            incr length
+            set net [[$next findITerm QN] getNet]
+        }
+        if {!$length} { lappend problems "[$bterm getName] reaches no flop" }
+    }
+    set outside {}
+    set registers 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} [[$inst getMaster] getName]]} continue
+        incr registers
+        if {![dict exists $on_chain [$inst getName]]} { lappend outside [$inst getName] }
+    }
+    if {[llength $outside]} { lappend problems "[llength $outside] registers on no chain: [some $outside]" }
+    if {$chain_count != 8} { lappend problems "$chain_count scan_in ports (8 wanted)" }
+    if {[llength $problems]} {
+        list 0 [join $problems "; "]
+    } else {
+        list 1 "$registers registers on $chain_count chains traced from scan_in"
+    }
+}
+
 finish

@@ -100,6 +100,19 @@ def break_supply_pin(text, cell):
     return text, f"tied {cell}/VDD to the signal net bad_supply"
 
 
+def break_scan_chain(text):
+    # Take one scan input off its net, so that the chain stops there
+    found = section(text, "NETS")
+    body = found.group(1)
+    pin = re.search(r"\( (\S+) SI \)", body[len(body) // 2:])
+    if not pin:
+        sys.exit("no scan input on any net")
+    start = len(body) // 2 + pin.start()
+    body = body[:start] + body[start + len(pin.group(0)):]
+    text = text[:found.start(1)] + body + text[found.end(1):]
+    return text, f"took {pin.group(1)}/SI off its net"
+
+
 def break_constraints(sdc):
     done = []
 
@@ -140,6 +153,8 @@ def main():
     text, note = break_grid(text)
     done.append(note)
     text, note = break_supply_pin(text, cell)
+    done.append(note)
+    text, note = break_scan_chain(text)
     done.append(note)
     sdc, notes = break_constraints(sdc)
     done.extend(notes)
