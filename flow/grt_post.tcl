@@ -10,11 +10,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Repair hold misses once more
-# The stock step times its hold cells by placement until they are routed. Only ends that miss are padded, since
-# a full repair to the margin added 1,900 buffers here for one failing end.
+# Repair setup and hold by the routes
+# Only ends under a 4 ps margin are padded, since a full repair to the 8 ps margin of the tree stage
+# added 1,500 buffers here for 167 failing ends.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0 -hold_missed_only
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 4 -hold_missed_only
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
