@@ -21,7 +21,7 @@ define scan_cell_list
 		done; \
 	done; \
 	for model in $$kit_models $(1)/*.v; do echo "-v $$model"; done > $(2); \
-	echo "scan-sim: cell models from $(SCAN_KIT_CELLS), L and SL copies in $(1)"
+	echo "$@: cell models from $(SCAN_KIT_CELLS), L and SL copies in $(1)"
 endef
 
 # Shift the chains of a netlist, from X, without timing
@@ -33,3 +33,8 @@ scan_sim_cmd = timeout -k 10 $(SCAN_SIM_TIMEOUT) $(POPPY) sim -f $(1) --top xlat
 # $(1) is the file list of the RTL; the bench and the macro models follow it.
 xcheck_sim_cmd = timeout -k 10 $(XCHECK_SIM_TIMEOUT) $(POPPY) sim -f $(1) $(XCHECK_MODELS) $(XCHECK_BENCH) \
 	--top xlat_xcheck_tb --timescale 1ns/1ps --seed 1 --threads $(SIGNOFF_SIM_THREADS)
+
+# Reset a netlist in four states, from X, without timing
+# $(1) is the file list with the cells, macros, netlist and bench; $(2) the list of points left unknown by pessimism.
+xcheck_netlist_cmd = timeout -k 10 $(XCHECK_SIM_TIMEOUT) $(POPPY) sim -f $(1) --top xlat_xcheck_tb --timescale 1ns/1ps \
+	--seed 1 --threads $(SIGNOFF_SIM_THREADS) -nospecify +unknowns=$(2)
