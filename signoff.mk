@@ -4,10 +4,13 @@ SIGNOFF_SIM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(SIGNOFF_SIM_ROOT)/tools/signoff_sim.mk
 
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
-SCAN_CHAINS ?= $(XLAT_BUILD)/scan_chains.txt
+SCAN_CHAINS ?= $(XLAT_BUILD)/scan_chains_cts.txt
 SCAN_BUILD := $(SIGNOFF_SIM_ROOT)/build/scan
 SCAN_BENCH := $(SIGNOFF_SIM_ROOT)/tb/scan/xlat_scan_tb.sv
 SCAN_BAD_CHAIN := 3
+SCAN_BAD_POSITIONS := 400 900
+SCAN_PROBES := $(SIGNOFF_SIM_ROOT)/tb/scan/scan_flops.py
+SCAN_BAD_LIST := $(SIGNOFF_SIM_ROOT)/tests/cases/make_bad_scan_list.py
 SIM_MODELS := $(SIGNOFF_SIM_ROOT)/tb/models
 SCAN_MODELS := $(SIM_MODELS)/xlat_model_faults_pkg.sv \
 	$(addprefix $(SIM_MODELS)/,fakeram7_256x34.sv fakeram_256x128.sv fakeram7_64x256.sv fakeregfile_64x64.sv)
@@ -17,8 +20,12 @@ XCHECK_BENCH := $(SIGNOFF_SIM_ROOT)/tb/reset/xlat_xcheck_tb.sv
 XCHECK_MODELS := $(SIM_MODELS)/xlat_model_faults_pkg.sv \
 	$(filter-out %/xlat_model_faults_pkg.sv,$(wildcard $(SIM_MODELS)/*.sv))
 XCHECK_PATCH := $(SIGNOFF_SIM_ROOT)/tests/cases/xcheck_no_tvalid_reset.patch
+XCHECK_NETLIST_BUILD := $(XCHECK_BUILD)/netlist
+XCHECK_UNKNOWNS := $(SIGNOFF_SIM_ROOT)/tb/reset/xlat_netlist_unknowns.txt
+XCHECK_BAD_UNKNOWNS := $(SIGNOFF_SIM_ROOT)/tests/cases/xcheck_bad_unknowns.txt
+XCHECK_BAD_NETLIST := $(SIGNOFF_SIM_ROOT)/tests/cases/make_xcheck_bad_netlist.py
 
-.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad
+.PHONY: scan-sim scan-sim-excluding scan-sim-bad xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad
 
 
 # Run a simulation with its lines shown as they come, and time it
@@ -60,16 +67,48 @@ scan_inputs = for file in $(1) $(SCAN_CHAINS); do \
 		[ -s $$file ] || { echo "FAIL  $@: $$file is missing or empty"; exit 1; }; \
 	done
 
-# Shift a pattern through every chain of the final netlist
+# Write the flop probes of one scan run and its file list
+# $(1) is the netlist, $(2) the chain list, $(3) the run's folder and $(4) more options of the script.
+define scan_probes
+	mkdir -p $(3) && \
+	python3 $(SCAN_PROBES) $(1) $(2) $(SCAN_BUILD)/cells.f $(3)/scan_flops.svh \
+		--macros $(filter-out %/xlat_model_faults_pkg.sv,$(SCAN_MODELS)) $(4) && \
+	{ cat $(SCAN_BUILD)/cells.f; echo +incdir+$(3) $(SCAN_MODELS) $(1) $(SCAN_BENCH) | tr ' ' '\n'; } > $(3)/scan.f
+endef
+
+# Shift a pattern through every chain of the final netlist, check each flop's place and count them all
 scan-sim:
 	@$(call scan_inputs,$(SCAN_NETLIST))
 	$(call scan_cell_list,$(SCAN_BUILD)/cells,$(SCAN_BUILD)/cells.f)
-	@{ cat $(SCAN_BUILD)/cells.f; echo $(SCAN_MODELS) $(SCAN_NETLIST) $(SCAN_BENCH) | tr ' ' '\n'; } > $(SCAN_BUILD)/scan.f
 	@echo "scan-sim: $(SCAN_NETLIST)"
-	@$(call sim_timed,$(call scan_sim_cmd,$(SCAN_BUILD)/scan.f,$(SCAN_CHAINS)),$(SCAN_BUILD)/scan.log); \
+	@$(call scan_probes,$(SCAN_NETLIST),$(SCAN_CHAINS),$(SCAN_BUILD)/final) \
+		|| { echo "FAIL  scan-sim: no probes were written from $(SCAN_CHAINS)"; exit 1; }
+	@$(call sim_timed,$(call scan_sim_cmd,$(SCAN_BUILD)/final/scan.f,$(SCAN_CHAINS)),$(SCAN_BUILD)/scan.log); \
 	$(call expect_pass,scan-sim,$(SCAN_BUILD)/scan.log,SCAN PASS)
 
+# Run the scan check with named flops left out of the count
+# This is a test of the check alone. Its pass line differs from that of scan-sim, which never leaves a flop out.
+scan-sim-excluding:
+	@$(call scan_inputs,$(SCAN_NETLIST))
+	@[ -s "$(SCAN_EXCLUDE)" ] || { echo "FAIL  $@: give the flops to leave out as SCAN_EXCLUDE=FILE"; exit 1; }
+	$(call scan_cell_list,$(SCAN_BUILD)/cells,$(SCAN_BUILD)/cells.f)
+	@$(call scan_probes,$(SCAN_NETLIST),$(SCAN_CHAINS),$(SCAN_BUILD)/excluding,--exclude $(SCAN_EXCLUDE)) \
+		|| { echo "FAIL  $@: no probes were written from $(SCAN_CHAINS)"; exit 1; }
+	@$(call sim_timed,$(call scan_sim_cmd,$(SCAN_BUILD)/excluding/scan.f,$(SCAN_CHAINS)),$(SCAN_BUILD)/excluding.log); \
+	$(call expect_pass,$@,$(SCAN_BUILD)/excluding.log,SCAN TRIAL PASS)
+
+# Run the scan check on one bad case and expect it to fail for its fault
+# $(1) is the case, $(2) the netlist, $(3) the chain list and $(4) the lines that the fault must bring.
+define scan_bad_case
+	$(call scan_probes,$(2),$(3),$(SCAN_BUILD)/bad_$(1)) \
+		|| { echo "FAIL  scan-sim-bad $(1): no probes were written"; exit 1; }; \
+	$(call sim_timed,$(call scan_sim_cmd,$(SCAN_BUILD)/bad_$(1)/scan.f,$(3)),$(SCAN_BUILD)/bad_$(1).log); \
+	$(call expect_fail,scan-sim-bad $(1),$(SCAN_BUILD)/bad_$(1).log,$(4))
+endef
+
 # Break one chain in copies of the netlist, by a swap and by a cut, and expect each to be caught
+# Then exchange two flops in a copy of the list alone, list one flop twice, and take one flop out of a chain in
+# copies of both. Each of these must fail on its own check while the shift passes.
 scan-sim-bad:
 	@$(call scan_inputs,$(SCAN_NETLIST))
 	$(call scan_cell_list,$(SCAN_BUILD)/cells,$(SCAN_BUILD)/cells.f)
@@ -77,11 +116,30 @@ scan-sim-bad:
 		python3 $(SIGNOFF_SIM_ROOT)/tests/cases/make_bad_scan_netlist.py $(SCAN_NETLIST) $(SCAN_CHAINS) \
 			$(SCAN_BUILD)/bad_$$mode.v --chain $(SCAN_BAD_CHAIN) --mode $$mode \
 			|| { echo "FAIL  scan-sim-bad $$mode: no broken netlist was written"; exit 1; }; \
-		{ cat $(SCAN_BUILD)/cells.f; echo $(SCAN_MODELS) $(SCAN_BUILD)/bad_$$mode.v $(SCAN_BENCH) | tr ' ' '\n'; } \
-			> $(SCAN_BUILD)/bad_$$mode.f; \
-		$(call sim_timed,$(call scan_sim_cmd,$(SCAN_BUILD)/bad_$$mode.f,$(SCAN_CHAINS)),$(SCAN_BUILD)/bad_$$mode.log); \
-		$(call expect_fail,scan-sim-bad $$mode,$(SCAN_BUILD)/bad_$$mode.log,'SCAN FAIL: 1 of 8' 'chain $(SCAN_BAD_CHAIN) failed'); \
+		$(call scan_bad_case,$$mode,$(SCAN_BUILD)/bad_$$mode.v,$(SCAN_CHAINS),'SCAN FAIL: 1 of 8' 'chain $(SCAN_BAD_CHAIN) failed'); \
 	done
+	@for mode in order duplicate; do \
+		python3 $(SCAN_BAD_LIST) $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BUILD)/bad_$$mode --mode $$mode \
+			--chain $(SCAN_BAD_CHAIN) --positions $(SCAN_BAD_POSITIONS) \
+			|| { echo "FAIL  scan-sim-bad $$mode: no changed chain list was written"; exit 1; }; \
+	done
+	@$(call scan_bad_case,order,$(SCAN_NETLIST),$(SCAN_BUILD)/bad_order/scan_chains.txt,$(foreach position,$(SCAN_BAD_POSITIONS),'chain $(SCAN_BAD_CHAIN) position $(position) .* out of order') 'SCAN FAIL: 2 of'); \
+	$(call scan_shift_clean,order)
+	@$(call scan_bad_case,duplicate,$(SCAN_NETLIST),$(SCAN_BUILD)/bad_duplicate/scan_chains.txt,'listed in chain $(SCAN_BAD_CHAIN) and again in chain $(SCAN_BAD_CHAIN)' 'SCAN FAIL: 1 flops listed more than once'); \
+	$(call scan_shift_clean,duplicate)
+	@python3 $(SCAN_BAD_LIST) $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BUILD)/bad_unchained --mode unchain \
+		--chain $(SCAN_BAD_CHAIN) --positions $(word 1,$(SCAN_BAD_POSITIONS)) \
+		|| { echo "FAIL  scan-sim-bad unchained: no changed netlist and list were written"; exit 1; }
+	@$(call scan_bad_case,unchained,$(SCAN_BUILD)/bad_unchained/6_final.v,$(SCAN_BUILD)/bad_unchained/scan_chains.txt,'SCAN FAIL: .* outside every chain'); \
+	$(call scan_shift_clean,unchained); \
+	flop=$$(cat $(SCAN_BUILD)/bad_unchained/left_out.txt); \
+	grep -qF "outside every chain: $$flop" $(SCAN_BUILD)/bad_unchained.log \
+		|| { echo "FAIL  scan-sim-bad unchained: $$flop was not named outside the chains"; exit 1; }; \
+	echo "scan-sim-bad unchained: $$flop named outside every chain"
+
+# Fail a bad case whose shift failed too, since its own check was then not shown alone
+scan_shift_clean = if grep -q 'SCAN FAIL: .* chains did not deliver' $(SCAN_BUILD)/bad_$(1).log; then \
+		echo "FAIL  scan-sim-bad $(1): the shift failed too"; exit 1; fi
 
 # Check the control outputs of the RTL for X after both resets
 xcheck:
@@ -99,12 +157,38 @@ xcheck-bad:
 	@cd $(SIGNOFF_SIM_ROOT) && $(call sim_timed,$(call xcheck_sim_cmd,$(XCHECK_BUILD)/bad/files.f),$(XCHECK_BUILD)/bad.log); \
 	$(call expect_fail,xcheck-bad,$(XCHECK_BUILD)/bad.log,'XCHECK FAIL' 'm_axis_tvalid is unknown')
 
+# Check the control outputs of the final netlist for X after both resets
+# The netlist starts from X with the kit's cell models, and the memories as their models start.
+xcheck-netlist:
+	@[ -s $(SCAN_NETLIST) ] || { echo "FAIL  $@: $(SCAN_NETLIST) is missing or empty"; exit 1; }
+	$(call scan_cell_list,$(XCHECK_NETLIST_BUILD)/cells,$(XCHECK_NETLIST_BUILD)/cells.f)
+	@{ cat $(XCHECK_NETLIST_BUILD)/cells.f; echo $(SCAN_MODELS) $(SCAN_NETLIST) $(XCHECK_BENCH) | tr ' ' '\n'; } \
+		> $(XCHECK_NETLIST_BUILD)/xcheck.f
+	@echo "xcheck-netlist: $(SCAN_NETLIST)"
+	@cd $(SIGNOFF_SIM_ROOT) && $(call sim_timed,$(call xcheck_netlist_cmd,$(XCHECK_NETLIST_BUILD)/xcheck.f,$(XCHECK_UNKNOWNS)),$(XCHECK_NETLIST_BUILD)/xcheck.log); \
+	$(call expect_pass,xcheck-netlist,$(XCHECK_NETLIST_BUILD)/xcheck.log,XCHECK PASS)
+
+# Break the reset of the egress valid in a copy of the netlist, then give the list points that are never unknown
+xcheck-netlist-bad:
+	@[ -s $(SCAN_NETLIST) ] || { echo "FAIL  $@: $(SCAN_NETLIST) is missing or empty"; exit 1; }
+	$(call scan_cell_list,$(XCHECK_NETLIST_BUILD)/cells,$(XCHECK_NETLIST_BUILD)/cells.f)
+	@python3 $(XCHECK_BAD_NETLIST) $(SCAN_NETLIST) $(XCHECK_NETLIST_BUILD)/bad_reset.v \
+		|| { echo "FAIL  xcheck-netlist-bad reset: no broken netlist was written"; exit 1; }
+	@{ cat $(XCHECK_NETLIST_BUILD)/cells.f; echo $(SCAN_MODELS) $(XCHECK_NETLIST_BUILD)/bad_reset.v $(XCHECK_BENCH) | tr ' ' '\n'; } \
+		> $(XCHECK_NETLIST_BUILD)/bad_reset.f
+	@cd $(SIGNOFF_SIM_ROOT) && $(call sim_timed,$(call xcheck_netlist_cmd,$(XCHECK_NETLIST_BUILD)/bad_reset.f,$(XCHECK_UNKNOWNS)),$(XCHECK_NETLIST_BUILD)/bad_reset.log); \
+	$(call expect_fail,xcheck-netlist-bad reset,$(XCHECK_NETLIST_BUILD)/bad_reset.log,'XCHECK FAIL: .* samples' 'm_axis_tvalid is unknown')
+	@{ cat $(XCHECK_NETLIST_BUILD)/cells.f; echo $(SCAN_MODELS) $(SCAN_NETLIST) $(XCHECK_BENCH) | tr ' ' '\n'; } \
+		> $(XCHECK_NETLIST_BUILD)/bad_list.f
+	@cd $(SIGNOFF_SIM_ROOT) && $(call sim_timed,$(call xcheck_netlist_cmd,$(XCHECK_NETLIST_BUILD)/bad_list.f,$(XCHECK_BAD_UNKNOWNS)),$(XCHECK_NETLIST_BUILD)/bad_list.log); \
+	$(call expect_fail,xcheck-netlist-bad list,$(XCHECK_NETLIST_BUILD)/bad_list.log,'XCHECK FAIL: 2 entries' 'apb_pready\[0\] was never unknown' 'm_axis_tdata\[0\] is no bit')
+
 # Whole sign-off
 # Every step runs, and the target fails at the end if any failed. SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_OPTIONS ?=
-SIGNOFF_STEPS := eco handoff signoff-run check-slvt check-drop check-floorplan-final scan-sim xcheck \
-	test-signoff-checks scan-sim-bad xcheck-bad
+SIGNOFF_STEPS := eco signoff-run handoff check-handoff check-handoff-bad check-slvt check-drop check-floorplan-final \
+	scan-sim xcheck xcheck-netlist test-signoff-checks scan-sim-bad xcheck-bad xcheck-netlist-bad
 SIGNOFF_LOGS := $(SIGNOFF_SIM_ROOT)/build/signoff-steps
 
 .PHONY: signoff signoff-run check-floorplan-final
@@ -130,4 +214,4 @@ signoff-run: eco
 
 # Hold the final layout to the floorplan targets
 check-floorplan-final: eco
-	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(RESULTS)/6_final.def
+	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(RESULTS)/6_final.def FLOORPLAN_CHAINS=$(SCAN_CHAINS)

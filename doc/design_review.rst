@@ -147,3 +147,31 @@ Second round
      - medium
      - A read of the low word copies the high word into a snapshot, which the next high-word read returns; counters can be preset so that a test reaches the carry.
      - ``registers`` (a counter preset just below a carry, read under full-rate traffic)
+
+Surviving mutants
+-----------------
+
+Four mutants of the sign-off mutant check survive the bench. None of them
+changes a port or a register in a way that the interface defines, so no
+test can catch them without adding a requirement. Each stays here with its
+reason until the interface or the RTL changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Place
+     - Mutation
+     - Why no test shows it
+   * - ``rtl/xlat_translator.sv:73``
+     - ``!build_exception`` stuck at 1 in ``translate``
+     - The sum and header registers of the translator then also load for exception packets. An exception leaves unmodified, so its IPv4 header and L4 delta are never written into the stream. A translated packet's header is written into the head queue in the cycle after it is formed, before a later record reaches those registers. Only clock power changes.
+   * - ``rtl/xlat_lookup.sv:296``
+     - ``hit_stage_q`` stuck at 1
+     - The hit flag of the lookup result is read only by an assertion, which the mutants leave out, and by the clock gate of the template register. On a miss that register then loads the template of the context that was read. A miss makes the packet an exception, which uses no template, and the context register is replaced on every lookup, hit or miss, so no packet can take a template from a later lookup.
+   * - ``rtl/xlat_apb_slave.sv:62``
+     - ``~finish`` inverted in ``request_q``
+     - The request falls after one cycle of ``pclk`` and rises again when the ``clk`` side is idle, so the ``clk`` side carries out each access twice before ``apb_pready`` rises. Every access gives the same result at the ports when it is repeated: a write sets the same value again, a read changes nothing but the counter snapshot, which the second read takes together with the low word that it returns, and a table operation writes the same words. A later access starts one cycle later. The interface fixes neither the cycle in which an access is carried out nor the number of cycles that it takes, so an increment lost between the two writes of a counter looks like one later write.
+   * - ``rtl/xlat_apb_slave.sv:99``
+     - ``pslverr_q`` inverted
+     - ``apb_pslverr`` toggles in every cycle of ``pclk`` between accesses, and still carries the response in the cycle in which ``apb_psel``, ``apb_penable`` and ``apb_pready`` are high. The interface defines ``apb_pslverr`` in that cycle alone, as AMBA 3 APB does, which only recommends driving it low at other times. If the interface is changed to hold it low between accesses, the testbench's check of the APB outputs at each edge of ``pclk`` can test it.

@@ -609,7 +609,9 @@ Test
    * - ``scan_out``
      - 8
      - out
-     - Chain outputs.
+     - Chain outputs. Each shows the last flop of its chain, so its value is defined only in test.
 
-Both must be held low in functional operation. In the ``shift`` mode both
+Both ``scan_en`` and ``scan_mode`` must be held low in functional operation.
+There ``scan_out`` is not a control output and can be unknown after reset,
+because the last flop of a chain may be a data register without a reset. In the ``shift`` mode both
 clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` high.
