@@ -21,17 +21,18 @@ RTL_SOURCES := $(foreach file,$(RTL_LIST),$(if $(filter /%,$(file)),$(file),$(XL
 RTL_INCLUDES := $(wildcard $(XLAT_ROOT)/rtl/*.svh $(XLAT_ROOT)/rtl/*.vh)
 LAYOUT_SETTINGS := $(XLAT_ROOT)/flow/config.mk $(XLAT_ROOT)/tools/flow.mk $(FLOW_SCRIPTS)/parasitics.tcl $(XLAT_SDC)
 
-.PHONY: all synth floorplan place cts grt route final eco handoff signoff check-slvt check-drop test-signoff-checks \
+.PHONY: all synth floorplan place cts grt route final eco signoff check-slvt check-drop test-signoff-checks \
 	clean FORCE
 all: cts
 
 # Write an input stamp that changes only with the content of its inputs
-# Make then goes by the stamp's date, which moves only when a hash in it moves.
+# Make then goes by the stamp's date, which moves only when a hash in it moves. Each make writes its own
+# scratch copy, so that steps run side by side can look at one stamp together.
 define input_stamp
 $(STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
-	@{ sha256sum $(2) $(3) | sed 's: .*/: :'; echo '$(4)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: inputs of $(1) changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX); { sha256sum $(2) $(3) | sed 's: .*/: :'; echo '$(4)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "flow: inputs of $(1) changed"; fi
 endef
 
 # Time a stage into the log of stage times
@@ -81,7 +82,8 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 place: $(RESULTS)/3_place.odb
 
 # Clock tree, timing and hold repair
-CTS_SCRIPTS := $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/cts_post.tcl $(FLOW_SCRIPTS)/report.tcl $(XLAT_ROOT)/constraints/xlat_shift.sdc
+CTS_SCRIPTS := $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/cts_post.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/scan_trace.tcl \
+	$(FLOW_SCRIPTS)/report.tcl $(XLAT_ROOT)/constraints/xlat_shift.sdc
 $(eval $(call input_stamp,cts,$(RESULTS)/3_place.odb,$(STAMPS)/place.sha $(LAYOUT_SETTINGS) $(CTS_SCRIPTS),cts))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
@@ -102,6 +104,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 	$(call stage_start,grt)
 	rm -f $(RESULTS)/5_*
 	$(ORFS_CMD) do-grt
+	$(MAKE) --no-print-directory picture XLAT_STAGE=5_1_grt
 	$(call stage_end,grt)
 
 grt: $(RESULTS)/5_1_grt.odb
@@ -146,22 +149,8 @@ eco: $(RESULTS)/6_final.gds
 	fi
 	$(call stage_end,eco)
 
-# Views for the top: GDS, LEF, Liberty and SPEF a corner, netlist and constraints
-HANDOFF := $(XLAT_BUILD)/handoff
-VIEW_SDC := $(XLAT_BUILD)/objects/xlat_views.sdc
-
-handoff: $(RESULTS)/6_final.gds
-	$(call stage_start,handoff)
-	mkdir -p $(HANDOFF) $(dir $(VIEW_SDC))
-	sed '/^[[:space:]]*set_driving_cell/d' $(XLAT_SDC) > $(VIEW_SDC)
-	for corner in slow typical fast; do \
-		$(call PNR_RUN,$(FLOW_SCRIPTS)/handoff.tcl,handoff_$$corner) XLAT_CORNER=$$corner XLAT_HANDOFF=$(HANDOFF) \
-			XLAT_VIEW_SDC=$(VIEW_SDC) || exit 1; \
-	done
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/xlat.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/xlat.v
-	ls -l $(HANDOFF)
-	$(call stage_end,handoff)
+# Views for the top level
+include $(XLAT_ROOT)/handoff.mk
 
 # Own checks beside sign-off
 SIGNOFF_REPORT ?= $(XLAT_ROOT)/build/signoff/full/report.json
@@ -177,17 +166,26 @@ test-signoff-checks:
 		FINAL_NETLIST=$(RESULTS)/6_final.v SIGNOFF_REPORT=$(SIGNOFF_REPORT)
 
 # Draw a saved stage
-.PHONY: picture
+# The final stage also gets a picture of the units, and global routing one of the congestion with a note of its
+# overflow.
+.PHONY: picture doc-picture
 picture:
+	@test -n "$(XLAT_STAGE)" || { echo "picture: give XLAT_STAGE"; exit 1; }
 	@mkdir -p $(REPORTS)
 	QT_QPA_PLATFORM=offscreen $(ORFS_CMD) run OPENROAD_EXE=$(shell command -v openroad) \
 		RUN_SCRIPT=$(FLOW_SCRIPTS)/picture.tcl RUN_LOG_NAME_STEM=$(XLAT_STAGE)_picture \
 		XLAT_STAGE=$(XLAT_STAGE) XLAT_REPORTS=$(REPORTS)
 
+# Copy the picture of the units into the documents
+doc-picture: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory picture XLAT_STAGE=6_final
+	cp $(REPORTS)/6_final_units.png $(XLAT_ROOT)/doc/images/xlat_layout_new.png
+
 clean:
 	rm -rf $(XLAT_BUILD)/results $(XLAT_BUILD)/logs $(XLAT_BUILD)/reports $(XLAT_BUILD)/objects \
 		$(XLAT_BUILD)/stamps $(XLAT_BUILD)/synth $(XLAT_BUILD)/power_sources.toml \
-		$(XLAT_BUILD)/scan_chains.txt $(XLAT_BUILD)/handoff $(XLAT_BUILD)/cases
+		$(XLAT_BUILD)/scan_chains.txt $(XLAT_BUILD)/scan_chains_cts.txt $(XLAT_BUILD)/handoff $(XLAT_BUILD)/cases \
+		$(XLAT_ROOT)/build/handoff_check
 
 # Continuous-integration and check targets
 include $(XLAT_ROOT)/ci.mk

@@ -13,6 +13,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 
 # Extract and write the corner's parasitics
+# The kit has one set of extraction rules, so the three corners' files hold the same wires.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/xlat_$view_corner.spef
 read_spef $out/xlat_$view_corner.spef
@@ -27,10 +28,4 @@ report_worst_slack -min
 
 # Write the timing view
 write_timing_model -corner $view_corner -library_name xlat_$view_corner -cell_name xlat $out/xlat_$view_corner.lib
-
-# Write the corner-free views once, from the slow session
-if {$view_corner eq "slow"} {
-    write_abstract_lef $out/xlat.lef
-    write_sdc $out/xlat.sdc
-}
 puts "handoff: $view_corner views written to $out"

@@ -1,0 +1,853 @@
+Fluteon-XLAT integration
+========================
+
+Fluteon-XLAT is the uplink GTP-U decapsulator and IPv6-to-IPv4 translator of
+the gateway ASIC. It is one flat ASAP7 block, ``xlat``, with its own power
+grid up to M9. Its streams, tables and counters run on ``clk`` at 1.0 GHz,
+and its APB slave runs on ``pclk`` at 100 MHz, asynchronous to ``clk``. The
+gateway places eight instances, one per port group. This guide is for you as
+the owner of the top level. It gives what the block needs from its
+surroundings and what it delivers. Port behaviour is specified in the
+interface document (Fluteon-XLAT interface), and the design behind it in the
+plan (Fluteon-XLAT plan).
+
+Figures carry the run that made them. Run r05 is the sign-off of the layout
+of commit 60ca962. The figures will be renewed from the closing run, so they
+are kept in tables. Figures that rest on the macros' typical-only timing view
+or on their assumed power are estimates.
+
+Hand-off
+--------
+
+``make handoff`` writes the views into ``build/flow/handoff``, after the
+sign-off command has run on the same layout. It copies sign-off's drop and
+power reports, and it stops when they are missing or were made on another
+layout. ``make check-handoff`` reads the views back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``xlat.gds``
+     - the layout
+   * - ``xlat.lef``
+     - abstract: outline, pins and obstructions, with the monitor's site left open (see below)
+   * - ``xlat_slow.lib``, ``xlat_typical.lib``, ``xlat_fast.lib``
+     - timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``xlat.v``
+     - final netlist without physical-only cells (taps, fill and decap)
+   * - ``xlat_physical.v``
+     - final netlist with them, and with the supply connections
+   * - ``xlat_slow.spef``, ``xlat_typical.spef``, ``xlat_fast.spef``
+     - parasitics of each corner, the same wires in all three because the kit has one set of extraction rules
+   * - ``xlat_func.sdc``, ``xlat_shift.sdc``
+     - the block's constraints of each mode as the timer applied them, with each port delay's reference pin written out
+   * - ``timing/MODE_CORNER_setup.rpt``, ``timing/MODE_CORNER_hold.rpt``
+     - the 20 worst paths of each path group, for each mode and corner
+   * - ``timing/summary.txt``
+     - worst setup and hold slack by mode and corner
+   * - ``signoff/``
+     - sign-off's report (``report.json``), its drop reports (``ir/VDD.log``, ``ir/VSS.log`` and the voltage of every pin in ``ir/*.voltage.csv``) and its power reports (``power/``)
+   * - ``xlat_pins.txt``
+     - every pin with its direction, edge, layer and location, written by flow/handoff_layout.tcl
+   * - ``xlat_feed_points.txt``
+     - the feed points of the drop analysis with their bump, listed by flow/handoff_layout.tcl from the lists of flow/feed_points.tcl
+   * - ``manifest.txt``
+     - size and sha256 of every file, and the commit that the views were built from, with a note when the work tree had uncommitted changes
+
+Outline and origin
+------------------
+
+The die is 235.44 x 159.84 um, the abstract's ``SIZE``. The core lies 2.16
+um inside each edge (231.12 x 155.52 um). The origin is the die's lower-left
+corner, and every coordinate in this guide and in the generated lists is
+measured from it with the block in R0. The abstract has ``CLASS BLOCK`` and no
+``SYMMETRY`` statement.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - die
+     - 235.44 x 159.84 um (37,633 um\ :sup:`2`)
+     - r05
+   * - core
+     - 231.12 x 155.52 um
+     - r05
+   * - placed cells, taps and fill excluded
+     - 46,006, with 7,521 um\ :sup:`2` of cell area
+     - r05
+   * - macros
+     - 14, with 11,167 um\ :sup:`2`
+     - r05
+
+Orientation and the bump array
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's supply reaches the chip's bumps only through its M9 straps, which
+run upright over the whole core. Every 20 x 20 um bump footprint away from the
+monitor's hole holds three whole M9 straps of each net, wherever it falls, so
+a bump always lands on straps of its own net. What the orientation decides is whether the chip's
+bump sites fall on the block's own sites at (25 + 50 *i*, 25 + 50 *j*) um,
+with VDD where *i* + *j* is even. The drop analysis fed the block at
+exactly those sites, and the monitor's bump at (175, 75) sits over the hole
+in the block's M9. Because neither 235.44 um nor 159.84 um is a multiple of
+50 um, a mirrored axis needs its own offset of the origin. The table takes
+the chip's sites at (25 + 50 *m*, 25 + 50 *n*) um from the chip's lower-left
+corner, with VDD where *m* + *n* is even, as for the block.
+
+.. list-table:: Placement of an instance against the chip's bump array (a and b are whole numbers)
+   :header-rows: 1
+
+   * - Orientation
+     - Lower-left corner of the placed outline in chip coordinates
+     - VDD in phase when
+     - With the lower-left corner on the 50 um grid
+   * - R0
+     - (50 a, 50 b) um
+     - a + b is even
+     - as analysed
+   * - MX
+     - (50 a, 50 b + 40.16) um
+     - a + b is odd
+     - bump rows 9.84 um off the analysed rows, and the monitor's bump lands partly on the block's M9 straps
+   * - MY
+     - (50 a + 14.56, 50 b) um
+     - a + b is even
+     - bump columns 14.56 um off the analysed columns, and the monitor's bump lands partly on the block's M9 straps
+   * - R180
+     - (50 a + 14.56, 50 b + 40.16) um
+     - a + b is odd
+     - both of the above
+
+With its lower-left corner on the chip's 50 um grid, only R0 keeps the block
+as it was analysed. The other three orientations keep it only with the
+offsets in the table. Snapping them to your placement grid moves the
+footprints by less than 0.05 um, against at least 1 um of clearance
+round the monitor's footprint. In the wrong phase, VDD and VSS bumps swap
+sites. Each bump still lands on three straps of its own net, but the feeds
+differ from the analysed ones, and the drop figures below do not hold.
+
+Process-monitor keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The process monitor is yours to place. The block keeps the area from (162.5,
+62.5) to (187.5, 87.5) um for it, and its bump at (175, 75), a VDD site by
+the parity rule, feeds the monitor and nothing of the block.
+
+.. list-table:: What the block leaves at the monitor's site
+   :header-rows: 1
+
+   * - Layer
+     - Block content
+     - In the abstract
+   * - M1 to M7
+     - nothing in the keep-out: no cells, no signal wires and no supply straps
+     - no obstruction in the keep-out
+   * - M8
+     - VDD straps at y = 67.5, 73.5, 79.5 and 85.5 um and VSS straps at y = 64.5, 70.5, 76.5 and 82.5 um run across the keep-out, 2 um wide with 1 um gaps
+     - closed over the keep-out, the gaps included
+   * - M9
+     - nothing over the bump's footprint from (165, 65) to (185, 85) um. The VDD straps at x = 163.5 to 181.5 um stop at y = 62.5 um and go on from y = 86.0 um, and the VSS straps at x = 166.5 to 184.5 um stop at y = 64.0 um and go on from y = 87.5 um.
+     - open over the footprint
+
+The floorplan obstructs the keep-out on M1 to M7, and the grid the footprint
+on M9, to keep the block's own router out. The hand-off drops these obstructions from
+the abstract, and the read-back check fails if any is back. Note that the
+block's M8 straps cross the keep-out, so a connection from the monitor's bump
+down to the monitor has to pass between them, and the abstract shows no way
+through. This is not settled by this hand-off.
+
+Pins
+----
+
+Every pin lies on the east, west or south edge. The pins of a group are
+placed 0.48 um apart, in the order below from the lower end of the edge. The
+full list, with the centre of each pin, is ``xlat_pins.txt``.
+
+.. list-table:: Pins by edge (run r05 layout)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Span along the edge
+     - Order from the lower end
+     - Pins
+   * - west
+     - M4
+     - y = 8.172 to 151.692 um
+     - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``, ``s_axis_tuser[0:15]``, ``s_axis_tkeep[0:31]``, ``s_axis_tdata[0:255]``
+     - 307
+   * - east
+     - M4
+     - y = 8.172 to 151.692 um
+     - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``, ``m_axis_tuser[0:15]``, ``m_axis_tkeep[0:31]``, ``m_axis_tdata[0:255]``
+     - 307
+   * - south
+     - M5
+     - x = 105.036 to 153.996 um
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``, ``apb_pready``, ``apb_pslverr``, ``apb_prdata[0:31]``, ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_en``, ``scan_mode``, ``scan_in[0:7]``, ``scan_out[0:7]``
+     - 103
+   * - north
+     - none
+     -
+     -
+     - 0
+
+Clocks
+------
+
+The ``clk`` tree serves the registers of the ``clk`` domain and all 14
+macros, whose clock pins are joined to the register tree after it is built.
+The ``pclk`` tree serves the APB slave and its synchronizers. The insertion delay below is the mean arrival at the
+rising-edge registers, midway between early and late, from the port. It is
+the same in both modes.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period, func
+     - Period, shift
+     - Insertion at SS
+     - Insertion at TT
+     - Insertion at FF
+     - Run
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 249.0 ps
+     - 181.6 ps
+     - 143.5 ps
+     - r05
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - 120.0 ps
+     - 87.9 ps
+     - 69.3 ps
+     - r05
+
+.. list-table:: Tree quality
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - skew at the registers
+     - 62 ps
+     - r05
+   * - largest offset from the mean at the ``clk`` port registers, SS
+     - 33.2 ps of 50 allowed (629 registers)
+     - r05
+   * - largest offset from the mean at the ``pclk`` port registers, SS
+     - 2.4 ps (81 registers)
+     - r05
+   * - clock slew at the registers, TT
+     - 32 ps of 60 allowed
+     - r05
+
+The two clocks are asynchronous. The block bounds its own crossings (1 ns of
+maximum delay and no hold relation), so you need no constraint between them.
+The timing views also carry the tree on each clock pin as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+Port budgets
+------------
+
+Every port delay counts from the mean arrival of its clock at the block's
+registers, not from the clock pin. Your registers at the interface therefore
+have to see the same edge as the block's registers, which is the insertion
+delay above behind the block's clock pin. In both modes every input is
+driven by ``BUFx4_ASAP7_75t_L``, every output drives 5 fF and the
+``m_axis_*`` outputs drive 10 fF. The clock uncertainty is 30 ps for setup
+and 8 ps for hold. The block is derated by 5% (early 0.95, late 1.05) on cells
+and nets, and the macros by 10%.
+
+.. list-table:: Functional mode (func)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay outside the block, max
+     - Min
+     - Left to the block
+   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tuser`` (in)
+     - ``clk``
+     - 400 ps
+     - 0
+     - 1000 − 400 − 30 = 570 ps to the first register
+   * - ``s_axis_tready`` (out)
+     - ``clk``
+     - 400 ps
+     - 0
+     - 570 ps from the register
+   * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tuser`` (out)
+     - ``clk``
+     - 500 ps
+     - 0
+     - 1000 − 500 − 30 = 470 ps from the output flip-flop
+   * - ``m_axis_tready`` (in)
+     - ``clk``
+     - 500 ps
+     - 0
+     - 470 ps to the skid buffer's control
+   * - ``scan_in[0:6]``, ``scan_out[0:6]``
+     - ``clk``
+     - 400 ps (40% of the period)
+     - 0
+     - a bound only, since ``scan_en`` is low
+   * - APB inputs (``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``) and outputs (``apb_pready``, ``apb_prdata``, ``apb_pslverr``)
+     - ``pclk``
+     - 4000 ps
+     - 0
+     - 10 − 4 ns, less the uncertainty
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 4000 ps
+     - 0
+     - a bound only
+   * - ``rst_n``, ``presetn``
+     - none
+     - no port delay
+     -
+     - 1 ns from the pin to the first stage of the domain's synchronizer, with no hold check
+   * - ``scan_en``, ``scan_mode``
+     - none
+     - held at 0
+     -
+     -
+
+.. list-table:: Shift mode (shift), both clocks at 10 ns, ``scan_en`` and ``scan_mode`` held at 1
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay outside the block, max
+     - Min
+   * - every ``clk`` port: both streams, ``rst_n`` and ``scan_in[0:6]``, ``scan_out[0:6]``
+     - ``clk``
+     - 4000 ps (40%)
+     - 0
+   * - every ``pclk`` port: APB, ``presetn``, ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 4000 ps (40%)
+     - 0
+
+In shift mode ``scan_mode`` hands each port reset straight to the logic, so
+the tester drives ``rst_n`` and ``presetn`` like any other input of their
+domain. Sign-off holds the scan ports, and every port in shift mode, to 0 to
+40% of their clock's period at both edges.
+
+.. list-table:: Worst slack of the block at its budgets
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Setup at TT
+     - Setup at FF
+     - Hold at SS
+     - Hold at TT
+     - Hold at FF
+     - Run
+   * - func
+     - +64.5 ps
+     - +191.3 ps
+     - +259.7 ps
+     - +22.5 ps
+     - +11.6 ps
+     - +5.1 ps
+     - r05 (estimate where a path meets a macro)
+   * - shift
+     - +781.9 ps
+     - +857.0 ps
+     - +900.7 ps
+     - +22.5 ps
+     - +11.6 ps
+     - +5.1 ps
+     - r05
+
+The router's own timing of the same layout, in ``timing/summary.txt``, lies
+within 2 ps of these figures in the functional mode and within 9 ps in the
+shift mode.
+
+Timing views
+------------
+
+Each Liberty view was written in a session of its own corner, from the
+functional constraints without ``set_driving_cell``, because the writer
+counts an input's driving cell into every arc. An input has setup and hold
+arcs against its clock, an output has two clock-to-output arcs (the late one,
+and the early one in the group with an ``sdf_cond``), and each clock pin has
+its pulse width, period and tree arcs. There is no view of the shift mode, so
+time shift at the top from ``xlat.v``, the SPEF and ``xlat_shift.sdc``.
+
+The setup and hold arcs already hold the block's derates. The
+clock-to-output arcs do not, since a timer derates a cell's delay arcs but
+not its checks. Apply the block's own derates to the ``xlat`` instances
+(``set_timing_derate -early -cell_delay 0.95`` and ``-late -cell_delay
+1.05``), and your own clock uncertainty, which none of the arcs contains.
+With those, the read-back check finds every port's slack through the view
+within 2 ps of the flat timing of the netlist with its SPEF (OpenSTA, the
+functional constraints, no driving cells, port delays from the clock pin's
+edge).
+
+.. list-table:: Largest gap between view and flat timing over 706 ports
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Run
+   * - SS
+     - 0.82 ps
+     - 0.73 ps
+     - r05 layout
+   * - TT
+     - 0.42 ps
+     - 0.49 ps
+     - r05 layout
+   * - FF
+     - 0.40 ps
+     - 0.34 ps
+     - r05 layout
+
+.. list-table:: Ports that the check does not compare
+   :header-rows: 1
+
+   * - Port
+     - Reason
+   * - ``rst_n``, ``presetn``
+     - asynchronous resets with a 1 ns bound into their synchronizers, which the view leaves out. Its arcs for them are single-cycle checks. The block itself uses 115 ps (``rst_n``) and 108 ps (``presetn``) of the bound at SS, without a driving cell.
+   * - ``scan_en``, ``scan_mode``
+     - held at 0 in the functional mode, so the view has no arc for them
+   * - ``s_axis_tuser[11:15]``
+     - never read, because the egress user field carries the exception flag and reason code in those bits
+
+Resets
+------
+
+Each reset is asynchronous at the pin and is synchronized inside the block by
+two flip-flops of its own clock. The two resets are independent, and either
+may be asserted at any time, alone or together with the other.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Hold low for at least
+     - Effect alone
+   * - ``rst_n``
+     - 4 cycles of ``clk``, with ``clk`` running
+     - Every ``clk`` flip-flop that holds state is cleared and packets in flight are lost. After the release the tags are cleared for 256 cycles, with ``s_axis_tready`` low, ``STATUS.CLEAR_BUSY`` set and table operations held, and the first beat can be taken no later than 270 cycles after the release. An APB access that is still held is carried out after the clear.
+   * - ``presetn``
+     - 4 cycles of ``pclk``, with ``pclk`` running
+     - The APB slave returns to idle with ``apb_pready`` low. The ``clk`` side finishes an access that it has copied. Traffic is not affected.
+   * - both
+     -
+     - Both of the above. With the register file idle after ``rst_n``, an APB access can start as soon as ``presetn`` ends.
+
+``rst_n`` drops every packet inside the block, including one partly
+received or partly sent, and the block takes the next accepted beat as the
+first beat of a packet. Your neighbours of the two streams must therefore
+keep this rule:
+
+* the sender abandons a packet that it had begun when ``rst_n`` was asserted,
+  and resumes with the first beat of a new packet;
+* the receiver discards a packet that it had begun to receive without its
+  last beat when ``rst_n`` was asserted.
+
+``presetn`` does not touch either stream.
+
+Scan
+----
+
+The block has eight chains, from ``scan_in[n]`` to ``scan_out[n]``. Chains 0
+to 6 are on ``clk`` and chain 7 is on ``pclk``, and no chain crosses a domain
+or ends on a synchronizer's first stage. Every stage inverts the shifted data,
+because the kit's scan flip-flop has only an inverted output.
+
+.. list-table:: Test controls
+   :header-rows: 1
+
+   * - Port
+     - Functional
+     - Shift
+     - Effect
+   * - ``scan_en``
+     - 0
+     - 1
+     - shift enable, which also opens every clock gate
+   * - ``scan_mode``
+     - 0
+     - 1
+     - selects each port reset directly in place of its synchronizer
+
+In shift, both clocks run at 100 MHz. The lengths below come from the chain
+list ``build/flow/scan_chains.txt``, which flow/scan_stitch.tcl writes after
+the first global placement.
+
+.. list-table:: Chains (run r05 layout)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - 0
+     - ``clk``
+     - 1,684
+   * - 1
+     - ``clk``
+     - 1,684
+   * - 2
+     - ``clk``
+     - 1,685
+   * - 3
+     - ``clk``
+     - 1,684
+   * - 4
+     - ``clk``
+     - 1,685
+   * - 5
+     - ``clk``
+     - 1,684
+   * - 6
+     - ``clk``
+     - 1,685
+   * - 7
+     - ``pclk``
+     - 48
+   * - outside the chains
+     -
+     - 87 (synchronizer stages and registers that capture from the other clock)
+
+The next layout will put every flip-flop into a chain and reorder the chains
+after the clock tree, so every length above will change. Take them again from
+the chain list then.
+
+Power
+-----
+
+Power is taken at TT in the functional mode, over the workload's sustained
+traffic after the tables are set up (4,640 ns, from 6,970.5 to 11,610.5 ns of
+the workload test). Activity comes from a run without cell delays, so glitch
+power is left out.
+
+.. list-table:: Power at the workload
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - total
+     - 94.7 mW (estimate)
+     - r05
+   * - macros
+     - 80.9 mW (estimate)
+     - r05
+   * - clock network
+     - 2.4 mW
+     - r05
+   * - sequential cells
+     - 6.1 mW
+     - r05
+   * - combinational cells
+     - 5.3 mW
+     - r05
+   * - leakage, part of the total
+     - 1.8 mW
+     - r05
+   * - energy over the window
+     - 439.5 nJ (estimate)
+     - r05
+
+The specification counts 30 mW for the macros, as below. Sign-off adds that
+figure to each macro's own Liberty power, so it counts 80.9 mW, and the total
+and the drop are taken at that higher power.
+
+.. list-table:: Macro power assumed by the specification
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Each
+     - In all
+   * - ``fakeram_256x128`` (context)
+     - 4
+     - 3 mW
+     - 12 mW
+   * - ``fakeram7_64x256`` (template)
+     - 2
+     - 3 mW
+     - 6 mW
+   * - ``fakeram7_256x34`` (tag)
+     - 4
+     - 1.5 mW
+     - 6 mW
+   * - ``fakeregfile_64x64`` (payload FIFO)
+     - 4
+     - 1.5 mW
+     - 6 mW
+
+Routing over the block
+----------------------
+
+The block uses M1 to M7 for its signals and the lower grid, and M8 and M9
+for its power mesh, which covers the whole core. Route nothing of the top
+over the block on any layer. The exceptions are the monitor and its wiring
+inside the keep-out on M1 to M7, and the monitor's bump on M9 over its
+footprint. Connect the chip's VDD and VSS bumps straight to the block's M9
+straps, and add no straps of your own over the block. The abstract obstructs
+M1 to M9 over the rest of the block.
+
+Power grid and bumps
+--------------------
+
+The grid is built by flow/pdn.tcl. Both nets share every layer, and each
+layer's straps of one net alternate with those of the other. The figures
+below are read from the routed layout of run r05, with each position the
+centre line of a strap.
+
+.. list-table:: Straps
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of one net
+     - VDD centre lines
+     - VSS centre lines
+   * - M1, M2
+     - horizontal, on every row edge
+     - 0.018 um
+     - 0.54 um
+     - y = 2.43 + 0.54 k um (288)
+     - y = 2.16 + 0.54 k um (289)
+   * - M5
+     - vertical
+     - 0.12 um
+     - 2.7 um
+     - x = 2.46 + 2.7 k um (86), and 19 more midway between them from x = 41.61 to 90.21 um over the FIFO register files
+     - x = 2.652 + 2.7 k um (86), and 19 more beside them
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - y = 2.673 + 5.4 k um (29)
+     - y = 3.057 + 5.4 k um (29)
+   * - M7
+     - vertical
+     - 0.544 um
+     - 5.4 um
+     - x = 3.16 + 5.4 k um (43)
+     - x = 5.86 + 5.4 k um (43)
+   * - M8
+     - horizontal
+     - 2.0 um
+     - 6.0 um
+     - y = 7.5 + 6 k um (26)
+     - y = 10.5 + 6 k um (25)
+   * - M9
+     - vertical
+     - 2.0 um
+     - 6.0 um
+     - x = 7.5 + 6 k um (38), cut round the monitor's footprint
+     - x = 10.5 + 6 k um (38), cut round the monitor's footprint
+
+.. list-table:: Vias between the layers
+   :header-rows: 1
+
+   * - Layers
+     - Via
+   * - M1 to M2
+     - arrays along the rails
+   * - M2 to M5
+     - stacks through M3 and M4 where a rail meets a strap of its net
+   * - M4 to M5
+     - the macros' M4 supply bars to the M5 straps
+   * - M5 to M6
+     - two cuts
+   * - M6 to M7
+     - 4 x 7 cuts at a pitch of 0.078 um
+   * - M7 to M8
+     - 26 x 7 cuts at a pitch of 0.078 um
+   * - M8 to M9
+     - 17 x 18 cuts at a pitch of 0.114 um
+
+A bump connects only to the M9 straps of its own net that cross its 20 x 20
+um footprint. Under every bump of the block lie three whole M9 straps of its
+net, each crossing three M8 straps of the same net inside the footprint, so
+nine V8 arrays join them there. A strap that only grazes the footprint's edge
+is not counted.
+
+.. list-table:: Bump sites (run r05 layout)
+   :header-rows: 1
+
+   * - Site (um)
+     - Net
+     - M9 straps of its net, x (um)
+     - M8 straps of its net, y (um)
+     - V8 arrays
+   * - (25, 25)
+     - VDD
+     - 19.5, 25.5, 31.5
+     - 19.5, 25.5, 31.5
+     - 9
+   * - (75, 25)
+     - VSS
+     - 70.5, 76.5, 82.5
+     - 16.5, 22.5, 28.5
+     - 9
+   * - (125, 25)
+     - VDD
+     - 121.5, 127.5, 133.5
+     - 19.5, 25.5, 31.5
+     - 9
+   * - (175, 25)
+     - VSS
+     - 166.5, 172.5, 178.5
+     - 16.5, 22.5, 28.5
+     - 9
+   * - (225, 25)
+     - VDD
+     - 217.5, 223.5, 229.5
+     - 19.5, 25.5, 31.5
+     - 9
+   * - (25, 75)
+     - VSS
+     - 16.5, 22.5, 28.5
+     - 70.5, 76.5, 82.5
+     - 9
+   * - (75, 75)
+     - VDD
+     - 67.5, 73.5, 79.5
+     - 67.5, 73.5, 79.5
+     - 9
+   * - (125, 75)
+     - VSS
+     - 118.5, 124.5, 130.5
+     - 70.5, 76.5, 82.5
+     - 9
+   * - (175, 75)
+     - monitor
+     - none, the M9 is cut
+     - M8 of the block passes under it
+     - 0
+   * - (225, 75)
+     - VSS
+     - 220.5, 226.5, 232.5
+     - 70.5, 76.5, 82.5
+     - 9
+   * - (25, 125)
+     - VDD
+     - 19.5, 25.5, 31.5
+     - 121.5, 127.5, 133.5
+     - 9
+   * - (75, 125)
+     - VSS
+     - 70.5, 76.5, 82.5
+     - 118.5, 124.5, 130.5
+     - 9
+   * - (125, 125)
+     - VDD
+     - 121.5, 127.5, 133.5
+     - 121.5, 127.5, 133.5
+     - 9
+   * - (175, 125)
+     - VSS
+     - 166.5, 172.5, 178.5
+     - 118.5, 124.5, 130.5
+     - 9
+   * - (225, 125)
+     - VDD
+     - 217.5, 223.5, 229.5
+     - 121.5, 127.5, 133.5
+     - 9
+
+The monitor takes the VDD site at (175, 75), so VDD has seven bumps and VSS
+seven, and VDD loses a feed where the datapath draws most.
+
+Feed points
+~~~~~~~~~~~
+
+The drop analysis feeds each net only where its M9 straps cross its bump
+footprints: five points 4 um apart along each of the three straps, 15 a
+bump and 105 a net. flow/feed_points.tcl writes them from the grid at the
+floorplan (``build/flow/power_sources.toml`` for sign-off, and one list a
+net), and ``xlat_feed_points.txt`` in the hand-off lists them with their bump.
+The sources are ideal, so the resistance of your bumps and package is not in
+the figures below.
+
+Drop
+~~~~
+
+The drop is static, from sign-off's analysis at the workload's power at TT
+(0.70 V). The limit is 3% per rail at 1.25 times that power. The figure at
+1.25 times is not measured. It is the measured drop scaled by 1.25, because
+static drop is linear in current. Every drop figure rests on the macros'
+assumed power and is an estimate.
+
+.. list-table:: Drop per rail
+   :header-rows: 1
+
+   * - Rail
+     - At the workload
+     - At 1.25 times the workload, derived
+     - Limit
+     - Run
+   * - VDD
+     - 14.6 mV, 2.09%
+     - 2.61%
+     - 3%
+     - r05 (estimate)
+   * - VSS
+     - 11.4 mV, 1.63%
+     - 2.03%
+     - 3%
+     - r05 (estimate)
+
+.. list-table:: Worst instances at the workload (cells beside them left out)
+   :header-rows: 1
+
+   * - Rail
+     - Instance
+     - Location (um)
+     - Drop
+     - Run
+   * - VDD
+     - ``u_payload_fifo.g_lane[2].u_ram.u_ram``
+     - (72.06, 16.08)
+     - 14.64 mV
+     - r05 (estimate)
+   * - VDD
+     - ``u_payload_fifo.g_lane[1].u_ram.u_ram``
+     - (60.70, 16.08)
+     - 13.98 mV
+     - r05 (estimate)
+   * - VDD
+     - ``u_payload_fifo.g_lane[3].u_ram.u_ram``
+     - (88.42, 16.08)
+     - 12.86 mV
+     - r05 (estimate)
+   * - VSS
+     - ``u_lookup.tag_ways[0].u_tag_ram.u_ram``
+     - (7.63, 135.50)
+     - 11.39 mV
+     - r05 (estimate)
+   * - VSS
+     - ``u_lookup_tag_ways_0_u_tag_ram_u_ram_clk_clock_buffer``
+     - (15.39, 156.06)
+     - 11.03 mV
+     - r05 (estimate)
+   * - VSS
+     - ``u_payload_fifo.g_lane[0].u_ram.u_ram``
+     - (44.34, 16.08)
+     - 10.91 mV
+     - r05 (estimate)
+
+The payload FIFO's register files on the south edge lie about 50 um from
+their nearest VDD bumps, so they set the VDD drop. The voltage of every pin is in ``signoff/ir/VDD.voltage.csv`` and
+``signoff/ir/VSS.voltage.csv`` of the hand-off.
