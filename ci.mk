@@ -11,33 +11,51 @@ CI_LOGS := $(XLAT_ROOT)/build/ci
 CHECK_CASES := $(XLAT_ROOT)/build/checks
 PLACED_DEF := $(RESULTS)/3_place.def
 
-CI_STEPS := design-json-check design-json-bad signoff-bench place check-placed check-placed-bad check-floorplan check-floorplan-bad \
-	equiv equiv-bad signoff-early $(if $(filter 1,$(CI_MUTANTS)),signoff-mutants)
+CI_JOBS ?= 3
+CI_MUTANT_THREADS ?= 6
+CI_STEPS := design-json-check design-json-bad floorplan signoff-bench $(if $(filter 1,$(CI_MUTANTS)),signoff-mutants) place \
+	check-placed check-placed-bad check-floorplan check-floorplan-bad equiv equiv-bad signoff-early
 
 # Every step gets the same thread counts, so that the flow's input stamps match from step to step
 CI_STEP_MAKE = $(MAKE) --no-print-directory FLOW_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS) CI_THREADS=$(CI_THREADS)
 
-.PHONY: ci design-json design-json-check design-json-bad signoff-bench signoff-early signoff-mutants check-placed check-placed-bad \
-	check-floorplan check-floorplan-bad
+.PHONY: ci ci-steps design-json design-json-check design-json-bad signoff-bench signoff-early signoff-mutants check-placed \
+	check-placed-bad check-floorplan check-floorplan-bad
 
 # Run every step, then judge
-# A failed step does not stop the others, so one run reports all that is broken.
+# Steps run side by side, $(CI_JOBS) at a time, each once the stage that it reads is built. A failed step
+# stops none of the others, so one run reports all that is broken.
 ci:
-	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/summary.txt; passed=0; failed=0; ci_start=$$(date +%s); \
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.verdict $(CI_LOGS)/summary.txt; ci_start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) -O ci-steps; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-		echo "ci: $$step"; start=$$(date +%s); \
-		if $(CI_STEP_MAKE) $$step > $(CI_LOGS)/$$step.log 2>&1; then verdict=PASS; passed=$$((passed + 1)); \
-		else verdict=FAIL; failed=$$((failed + 1)); fi; \
-		seconds=$$(( $$(date +%s) - start )); \
-		grep -E '^(PASS|FAIL|ERROR|SIGNOFF|equiv [a-z]+: |design_json: |signoff-check: | +(fail|error) )' $(CI_LOGS)/$$step.log \
-			| cut -c1-300 | sed 's/^/  /'; \
-		if [ $$verdict = FAIL ]; then echo "  last lines of build/ci/$$step.log:"; tail -n 25 $(CI_LOGS)/$$step.log | sed 's/^/  | /'; fi; \
-		printf "%-4s  %-22s %5d s\n" $$verdict $$step $$seconds | tee -a $(CI_LOGS)/summary.txt; \
-	done; \
-	echo "ci: summary after $$(( $$(date +%s) - ci_start )) s, with $(CI_THREADS) threads a step"; \
+		if [ -s $(CI_LOGS)/$$step.verdict ]; then cat $(CI_LOGS)/$$step.verdict; \
+		else printf "%-4s  %-22s %5s\n" FAIL $$step "not run"; fi; \
+	done > $(CI_LOGS)/summary.txt; \
+	passed=$$(grep -c '^PASS' $(CI_LOGS)/summary.txt); failed=$$(grep -vc '^PASS' $(CI_LOGS)/summary.txt); \
+	echo "ci: summary after $$(( $$(date +%s) - ci_start )) s, $(CI_JOBS) steps at a time, $(CI_THREADS) threads a step" \
+		"($(CI_MUTANT_THREADS) for the mutants)"; \
 	cat $(CI_LOGS)/summary.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Run one step into its log and write its verdict, passing or not
+ci-step-%:
+	@echo "ci: $* started"; start=$$(date +%s); \
+	if $(CI_STEP_MAKE) $* > $(CI_LOGS)/$*.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -E '^(PASS|FAIL|ERROR|SIGNOFF|equiv [a-z]+: |design_json: |signoff-check: | +(fail|error) )' $(CI_LOGS)/$*.log \
+		| cut -c1-300 | sed 's/^/  /'; \
+	if [ $$verdict = FAIL ]; then echo "  last lines of build/ci/$*.log:"; tail -n 25 $(CI_LOGS)/$*.log | sed 's/^/  | /'; fi; \
+	printf "%-4s  %-22s %5d s\n" $$verdict $* $$seconds | tee $(CI_LOGS)/$*.verdict
+
+# Order the steps by the stage that each reads
+CI_AFTER_FLOORPLAN := signoff-bench signoff-mutants place
+CI_AFTER_PLACE := check-placed check-placed-bad check-floorplan check-floorplan-bad equiv equiv-bad signoff-early
+$(addprefix ci-step-,$(CI_AFTER_FLOORPLAN)): ci-step-floorplan
+$(addprefix ci-step-,$(CI_AFTER_PLACE)): ci-step-place
+ci-steps: $(addprefix ci-step-,$(CI_STEPS))
 
 # Write the design description from the file lists and the bench runs
 design-json:
@@ -55,10 +73,10 @@ design-json-bad:
 	echo "PASS  stale design description rejected"
 
 # Run sign-off and accept only a passing or partial verdict
-# $(1) is the options, $(2) the output folder below build/signoff.
+# $(1) is the options, $(2) the output folder below build/signoff, $(3) the threads if not $(CI_THREADS).
 define signoff_run
 	@mkdir -p $(XLAT_ROOT)/build/signoff; set -o pipefail; status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(1) -j $(CI_THREADS) --out build/signoff/$(2) 2>&1 \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(1) -j $(or $(3),$(CI_THREADS)) --out build/signoff/$(2) 2>&1 \
 		| tee $(XLAT_ROOT)/build/signoff/$(2).log || status=$$?; \
 	verdict=$$(grep -E '^SIGNOFF ' $(XLAT_ROOT)/build/signoff/$(2).log | tail -n 1 | cut -d' ' -f2); \
 	echo "signoff-check: $(2) ended $${verdict:-with no verdict}, exit $$status"; \
@@ -73,7 +91,7 @@ signoff-early: $(RESULTS)/3_place.odb
 	$(call signoff_run,--early $(PLACED_DEF),ci-early)
 
 signoff-mutants: $(RESULTS)/2_floorplan.odb
-	$(call signoff_run,--only mutants,ci-mutants)
+	$(call signoff_run,--only mutants,ci-mutants,$(CI_MUTANT_THREADS))
 
 # Check the placed layout in OpenROAD, with the flow's LEF and Liberty variables
 # $(1) is the DEF, $(2) the constraints, $(3) the log's name.
@@ -89,7 +107,7 @@ check-placed: $(RESULTS)/3_place.odb
 	test $$status -eq 0
 
 CHECK_PLACED_CAUGHT := sdc_matches unconstrained placement macros_in_core macros_on_grid macros_overlap \
-	macro_orientation supply_pins power_grid_VDD
+	macro_orientation supply_pins power_grid_VDD scan_chains
 
 # Plant a fault for each check in copies of the layout and constraints, and expect each to be caught
 check-placed-bad: $(RESULTS)/3_place.odb
@@ -104,9 +122,11 @@ check-placed-bad: $(RESULTS)/3_place.odb
 	echo "PASS  bad layout rejected (exit $$status), each of $(words $(CHECK_PLACED_CAUGHT)) faults caught"
 
 # Check the floorplan targets on the placed layout
+# The chains are those of the placement stage, or of the tree stage for a later layout.
+FLOORPLAN_CHAINS ?= $(XLAT_BUILD)/scan_chains.txt
 check-floorplan: $(RESULTS)/3_place.odb
 	@mkdir -p $(CHECK_CASES)
-	@status=0; FLOORPLAN_DEF=$(PLACED_DEF) $(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CI_THREADS) \
+	@status=0; FLOORPLAN_DEF=$(PLACED_DEF) XLAT_SCAN_CHAINS=$(FLOORPLAN_CHAINS) $(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CI_THREADS) \
 		scripts/check_floorplan.tcl > $(CHECK_CASES)/check_floorplan.log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL|reading|checking)|checks, ' $(CHECK_CASES)/check_floorplan.log; \
 	test $$status -eq 0
