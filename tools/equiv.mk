@@ -20,9 +20,14 @@ EQUIV_LIBS := $(foreach flavour,LVT RVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7s
 EQUIV_COMMA := ,
 EQUIV_LIB_LIST := $(subst ' ','$(EQUIV_COMMA) ',$(patsubst %,'%',$(EQUIV_LIBS)))
 
+# Findings of the reference that leave a value unknown
+EQUIV_X_FINDINGS := ^(x|z|undriven|full_case|parallel_case)[[:space:]]
+
 # Prove one netlist against the RTL in a folder of its own
-# $(1) names the folder, $(2) is the netlist, $(3) the outputs that the layout rewires, $(4) the exit that passes.
+# $(1) names the folder, $(2) is the netlist, $(3) the outputs that the layout rewires, $(4) the verdict that passes
+# and $(5), for a planted fault, the file of the outputs at which the difference must show.
 # Scan ports that the RTL ties off come out of both designs, and the inputs lie one folder below the run.
+# Every x of the reference stays free, so a finding that leaves a value unknown stops the run before the proof.
 # The run goes in the real path of the build folder, since the checker refuses a path through a symbolic link.
 define equiv_run
 	@set -e; root=$$(mkdir -p $(XLAT_ROOT)/build/equiv && cd $(XLAT_ROOT)/build/equiv && pwd -P); \
@@ -35,20 +40,33 @@ define equiv_run
 		$(RTL_SOURCES) > ref.log 2>&1 || { tail -n 20 ref.log; echo "equiv $(1): FAIL, no reference"; exit 1; }; \
 	python3 $(XLAT_ROOT)/scripts/netlist_drop_ports.py --top $(EQUIV_TOP) $(2) in/net.v $(3); \
 	cp -r $(EQUIV_STAGES) in/stages; \
-	golden_x=free; \
-	if grep -qE '^(x|undriven|full_case|parallel_case) ' in/findings.txt; then \
-		golden_x=dont_care; echo "equiv $(1): the reference has x values, so they may take any value"; \
-		grep -E '^(x|undriven|full_case|parallel_case) ' in/findings.txt | sed 's/^/  /'; \
+	test -s in/findings.txt || { echo "equiv $(1): FAIL, the reference wrote no findings"; exit 1; }; \
+	if grep -qE '$(EQUIV_X_FINDINGS)' in/findings.txt; then \
+		echo "equiv $(1): FAIL, the reference has values that the RTL leaves unknown"; \
+		grep -E '$(EQUIV_X_FINDINGS)' in/findings.txt | sed 's/^/  /'; exit 1; \
 	fi; \
-	sed -e "s|@TOP@|$(EQUIV_TOP)|" -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" -e "s|@GOLDEN_X@|$$golden_x|" \
+	echo "equiv $(1): the reference has no x, z, undriven, full_case or parallel_case finding"; \
+	sed -e "s|@TOP@|$(EQUIV_TOP)|" -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" \
 		-e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" $(EQUIV_JOB) > job.yaml; \
+	grep -qx 'golden_x: free' job.yaml || { echo "equiv $(1): FAIL, the job does not keep golden_x free"; exit 1; }; \
 	echo "equiv $(1): proving $(notdir $(2)) in $$work"; \
 	start=$$(date +%s); status=0; \
 	timeout $$(( $(EQUIV_WALL_S) + 300 )) $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
 	grep -h -m1 'Verdict:' run.log | sed 's/^.*Verdict: /  /' | cut -c1-400 || true; \
 	echo "equiv $(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
-	case " $(4) " in *" $$status "*) ;; *) tail -n 20 run.log; echo "equiv $(1): FAIL, exit $(4) wanted"; exit 1 ;; esac; \
+	if [ $$status -ne $(if $(filter NOT-EQUIVALENT,$(4)),1,0) ] || ! grep -q 'Verdict: $(4) (exit' run.log; then \
+		tail -n 20 run.log; echo "equiv $(1): FAIL, verdict $(4) wanted"; exit 1; \
+	fi; \
+	$(if $(5),$(call equiv_difference,$(1),$(5))) \
 	echo "equiv $(1): PASS"
+endef
+
+# Check that a difference comes with its waves and shows at an output of the planted gate
+define equiv_difference
+	test -s difference.vcd || { echo "equiv $(1): FAIL, no waves of the difference"; exit 1; }; \
+	points=$$(sed -n 's/^.*Found difference for PO: \([^ ]*\).*$$/\1/p' run.log | sort -u); \
+	echo "equiv $(1): the difference shows at $$(echo $${points:-no output})"; \
+	echo "$$points" | grep -qxFf $(2) || { echo "equiv $(1): FAIL, no difference at $$(cat $(2))"; exit 1; };
 endef
 
 .PHONY: equiv equiv-synth equiv-place equiv-bad
@@ -56,15 +74,16 @@ endef
 equiv: equiv-synth equiv-place
 
 equiv-synth: $(EQUIV_SYNTH_NETLIST)
-	$(call equiv_run,synth,$(EQUIV_SYNTH_NETLIST),,0)
+	$(call equiv_run,synth,$(EQUIV_SYNTH_NETLIST),,EQUIVALENT)
 
 equiv-place: $(RESULTS)/3_place.odb
-	$(call equiv_run,place,$(EQUIV_PLACED_NETLIST),$(EQUIV_SCAN_OUTPUTS),0)
+	$(call equiv_run,place,$(EQUIV_PLACED_NETLIST),$(EQUIV_SCAN_OUTPUTS),EQUIVALENT)
 
 # Plant one changed gate in the placed netlist, which the checker must refuse
-# It reports the difference (exit 1) or, under load, ends without an answer on the points that differ (exit 2);
-# either keeps the check from passing, while a time-out or a crash still fails here.
+# The gate drives outputs alone, so the registers pair as in the good netlist and the checker reports the
+# difference (exit 1). Only that verdict passes, with the waves of the difference and a failing point among
+# the outputs of the gate. No answer (exit 2), a time-out or a crash fails.
 equiv-bad: $(RESULTS)/3_place.odb
 	@mkdir -p $(dir $(EQUIV_BAD_NETLIST))
 	python3 $(XLAT_ROOT)/tests/cases/make_bad_netlist.py $(EQUIV_PLACED_NETLIST) $(EQUIV_BAD_NETLIST)
-	$(call equiv_run,bad,$(EQUIV_BAD_NETLIST),$(EQUIV_SCAN_OUTPUTS),1 2)
+	$(call equiv_run,bad,$(EQUIV_BAD_NETLIST),$(EQUIV_SCAN_OUTPUTS),NOT-EQUIVALENT,$(EQUIV_BAD_NETLIST).outputs)

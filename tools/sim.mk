@@ -62,9 +62,10 @@ bench-poppy:
 	$(call sim_judge,poppy,poppy_run,poppy_run() { cd $(SIM_ROOT) && $(POPPY) sim -f $(BENCH_LIST) --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS) $$(echo +$$1 | sed 's/$(SIM_COMMA)/ +/g') +period_ns=$(SIM_PERIOD_NS); },$(BENCH_RUNS))
 
 # Run the reset runs from random two-state starts of the design
-# The design's immediate assertions are dropped here, because at the first edges they read a random
-# state that the reset has not yet cleared. The four-state runs of bench-poppy keep them. The random
-# start covers the design's state alone. scan_en and scan_mode stay low, as functional operation
-# requires, and scan_in carries noise only in the reset_both run.
+# The design's assertions stay on. Each waits for a flag of its module that the first reset of its
+# domain sets. The flag is a bit with a start value, which the random start leaves at 0 and draws
+# only for four-state variables, so no check reads the random state before the reset clears it.
+# The random start covers the design's state alone. scan_en and scan_mode stay low, as functional
+# operation requires, and scan_in carries noise only in the reset_both run.
 bench-random-start:
-	$(call sim_judge,random-start,random_start_run,random_start_run() { seed=$${1%%:*}; run=$${1#*:}; cd $(SIM_ROOT) && $(POPPY) sim -f $(BENCH_LIST) --top $(BENCH_TOP) --timescale 1ns/1ps --seed $$seed --threads $(SIM_THREADS) --two-state=random:$$seed --two-state-module xlat --two-state-no-assert $$(echo +$$run | sed 's/$(SIM_COMMA)/ +/g') +seed=$$seed +period_ns=$(SIM_PERIOD_NS); },$(foreach seed,$(RANDOM_START_SEEDS),$(addprefix $(seed):,$(RESET_RUNS))))
+	$(call sim_judge,random-start,random_start_run,random_start_run() { seed=$${1%%:*}; run=$${1#*:}; cd $(SIM_ROOT) && $(POPPY) sim -f $(BENCH_LIST) --top $(BENCH_TOP) --timescale 1ns/1ps --seed $$seed --threads $(SIM_THREADS) --two-state=random:$$seed --two-state-module xlat $$(echo +$$run | sed 's/$(SIM_COMMA)/ +/g') +seed=$$seed +period_ns=$(SIM_PERIOD_NS); },$(foreach seed,$(RANDOM_START_SEEDS),$(addprefix $(seed):,$(RESET_RUNS))))
