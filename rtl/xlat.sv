@@ -301,9 +301,20 @@ module xlat
 
   assign head_write = template_valid & header_valid;
 
+  // Arm the checks once a reset has acted
+  // A random two-state start draws four-state variables only, so this bit keeps its start value and
+  // holds the checks off until the domain's reset has cleared the state. Only the checks read it, and
+  // synthesis drops it.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   // Check the head sources
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (template_valid == header_valid);
       assert (!build_valid || build_exception || build_result.hit);
     end

@@ -63,11 +63,13 @@ module xlat_head_builder
       count_exception <= 1'b0;
       count_miss <= 1'b0;
     end else begin
-      if (decide) begin
-        decided_q <= 1'b1;
-      end else if (build) begin
+      // Test the events apart, the one that wins last
+      // The two never coincide, and the equivalence reference writes such an else-if pair as a
+      // choice with an x default.
+      if (build)
         decided_q <= 1'b0;
-      end
+      if (decide)
+        decided_q <= 1'b1;
       descriptor_valid <= decide;
       count_translated <= decide && reason == REASON_NONE;
       count_exception <= decide && reason != REASON_NONE;
@@ -146,9 +148,20 @@ module xlat_head_builder
     end
   end
 
+  // Arm the checks once a reset has acted
+  // A random two-state start draws four-state variables only, so this bit keeps its start value and
+  // holds the checks off until the domain's reset has cleared the state. Only the checks read it, and
+  // synthesis drops it.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   // Check that no lookup overtakes a record
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (!(hit_valid && hit_pending_q))
         else $error("lookup hit arrived before the previous one was used");
       assert (!(result_valid && result_pending_q))

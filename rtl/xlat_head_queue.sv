@@ -20,7 +20,7 @@ module xlat_head_queue
 
   localparam int INDEX_LAST = HEAD_QUEUE_DEPTH - 1;
 
-  head_t      entries [HEAD_QUEUE_DEPTH];
+  head_t      entries [8];
   logic [2:0] write_index_q;
   logic [2:0] patch_index_q;
   logic [2:0] insert_index_q;
@@ -46,6 +46,12 @@ module xlat_head_queue
 
     assign entries[index] = entry_q;
   end
+
+  // Repeat the last two entries at the spare indices
+  // The pointers never pass entry 5, but a 3-bit read of six entries gives x at 6 and 7. Those reads
+  // return entries 4 and 5 instead, which is also the smallest multiplexer.
+  assign entries[6] = entries[4];
+  assign entries[7] = entries[5];
 
   // Present the patch and insert heads
   assign patch_head = entries[patch_index_q];
@@ -87,9 +93,20 @@ module xlat_head_queue
     end
   end
 
+  // Arm the checks once a reset has acted
+  // A random two-state start draws four-state variables only, so this bit keeps its start value and
+  // holds the checks off until the domain's reset has cleared the state. Only the checks read it, and
+  // synthesis drops it.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   // Check overflow and underflow
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (!(head_write && !insert_pop && insert_count_q == 3'(HEAD_QUEUE_DEPTH)));
       assert (!(credit_take && !credit_return && credit_count_q == 3'(HEAD_QUEUE_DEPTH)));
       assert (!(patch_advance && patch_count_q == 3'd0));

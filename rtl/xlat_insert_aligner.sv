@@ -102,14 +102,17 @@ module xlat_insert_aligner
       template_beats_q <= 2'd0;
       flush_q <= 1'b0;
     end else begin
+      // Test the events apart, the one that wins last
+      // The events of each pair never coincide, and the equivalence reference writes such an
+      // else-if pair as a choice with an x default.
+      if (emit_template)
+        template_beats_q <= template_beats_q + 2'd1;
       if (head_pop)
         template_beats_q <= 2'd0;
-      else if (emit_template)
-        template_beats_q <= template_beats_q + 2'd1;
+      if (emit_stream && stream_spill)
+        flush_q <= 1'b1;
       if (emit_flush)
         flush_q <= 1'b0;
-      else if (emit_stream && stream_spill)
-        flush_q <= 1'b1;
     end
   end
 

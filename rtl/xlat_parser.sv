@@ -400,19 +400,34 @@ module xlat_parser
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_valid_q <= 2'b00;
-    end else if (record_push && !record_pop) begin
-      entry_valid_q <= {entry_valid_q[0], 1'b1};
-    end else if (record_pop && !record_push) begin
-      entry_valid_q <= {1'b0, entry_valid_q[1]};
+    end else begin
+      // Test the events apart, the one that wins last
+      // The two never coincide, and the equivalence reference writes such an else-if pair as a
+      // choice with an x default.
+      if (record_pop && !record_push)
+        entry_valid_q <= {1'b0, entry_valid_q[1]};
+      if (record_push && !record_pop)
+        entry_valid_q <= {entry_valid_q[0], 1'b1};
     end
   end
 
   assign record_valid = entry_valid_q[0];
   assign record = oldest_q;
 
+  // Arm the checks once a reset has acted
+  // A random two-state start draws four-state variables only, so this bit keeps its start value and
+  // holds the checks off until the domain's reset has cleared the state. Only the checks read it, and
+  // synthesis drops it.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   // Check the queue
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (!(record_push && !record_pop && entry_valid_q[1]))
         else $error("record queue overflow");
       assert (!(record_pop && !entry_valid_q[0]))

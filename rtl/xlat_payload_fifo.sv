@@ -74,9 +74,20 @@ module xlat_payload_fifo
       fifo_nearly_full <= beat_valid ? used >= 7'(FIFO_DEPTH - 3) : used >= 7'(FIFO_DEPTH - 2);
   end
 
+  // Arm the checks once a reset has acted
+  // A random two-state start draws four-state variables only, so this bit keeps its start value and
+  // holds the checks off until the domain's reset has cleared the state. Only the checks read it, and
+  // synthesis drops it.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   // Check overflow
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (!reset && checks_armed)
       assert (!(beat_valid && used == 7'(FIFO_DEPTH)));
   end
 

@@ -96,6 +96,7 @@ module xlat_register_file
 
   logic [COUNTERS-1:0]        increment;
   logic [COUNTERS-1:0][63:0]  counter_q;
+  logic [7:0][63:0]           counter_read;
   logic                       snapshot_clk;
   logic [31:0]                snapshot_q;
 
@@ -261,11 +262,16 @@ module xlat_register_file
     if (reset) begin
       stage_valid_q <= 1'b0;
       stage_parity_error_q <= 1'b0;
-    end else if (load_entry) begin
-      stage_valid_q <= table_response.tag_word[32];
-      stage_parity_error_q <= ^table_response.tag_word;
-    end else if (write_enable & select_tag) begin
-      stage_valid_q <= access_data_q[0];
+    end else begin
+      // Test the events apart, the one that wins last
+      // The two never coincide, and the equivalence reference writes such an else-if pair as a
+      // choice with an x default.
+      if (write_enable & select_tag)
+        stage_valid_q <= access_data_q[0];
+      if (load_entry) begin
+        stage_valid_q <= table_response.tag_word[32];
+        stage_parity_error_q <= ^table_response.tag_word;
+      end
     end
   end
 
@@ -360,6 +366,11 @@ module xlat_register_file
     assign counter_q[index] = count_q;
   end
 
+  // Repeat the last two counters at the spare indices
+  // Only counters 0 to 5 are mapped, but the snapshot reads the 3-bit index unqualified. Indices 6 and
+  // 7 read counters 4 and 5, so no read passes the end of the array to give x.
+  assign counter_read = {counter_q[5:4], counter_q};
+
   // Snapshot the high word on a low read
   xlat_clock_gate u_snapshot_gate (
     .clk      (clk),
@@ -369,7 +380,7 @@ module xlat_register_file
   );
 
   always_ff @(posedge snapshot_clk) begin
-    snapshot_q <= counter_q[counter_index][63:32];
+    snapshot_q <= counter_read[counter_index][63:32];
   end
 
   // Select the read value
@@ -392,7 +403,7 @@ module xlat_register_file
     if (select_template)
       read_value = stage_template_q[access_address_q[5:2]];
     if (select_counter)
-      read_value = counter_high ? snapshot_q : counter_q[counter_index][31:0];
+      read_value = counter_high ? snapshot_q : counter_read[counter_index][31:0];
   end
 
   // Hold the response
@@ -412,9 +423,20 @@ module xlat_register_file
   assign response_data = read_data_q;
   assign response_error = read_error_q;
 
+  // Arm the checks once a reset has acted
+  // A random two-state start draws four-state variables only, so this bit keeps its start value and
+  // holds the checks off until the domain's reset has cleared the state. Only the checks read it, and
+  // synthesis drops it.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   // Check the lookup handshake
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (!table_request_taken || state_q == STATE_TABLE_ISSUE);
       assert (!table_response_valid || state_q == STATE_TABLE_WAIT);
     end

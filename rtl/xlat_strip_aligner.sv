@@ -36,6 +36,8 @@ module xlat_strip_aligner
   logic [2:0]   queue_tail_q;
   logic [2:0]   queue_count_q;
   logic         queue_filled;
+  logic [1:0]   queue_front_skip;
+  logic [4:0]   queue_front_shift;
   logic         pending_valid;
   logic [1:0]   pending_skip;
   logic [4:0]   pending_shift;
@@ -53,6 +55,7 @@ module xlat_strip_aligner
   logic [6:0]   candidate [4];
   logic [6:0]   target;
   logic [6:0]   written_after [5];
+  logic [6:0]   written_after_target [4];
   logic [6:0]   written_count_q;
   logic         target_written;
 
@@ -106,10 +109,16 @@ module xlat_strip_aligner
   assign enqueue = descriptor_valid & front_valid_q & (queue_filled | ~take_descriptor);
   assign dequeue = take_descriptor & front_valid_q & queue_filled;
 
+  // Read the queue head within the five entries
+  // The head index never passes 4, so bit 2 alone selects the last entry, and no read of 5 to 7
+  // leaves the array to give x.
+  assign queue_front_skip = queue_head_q[2] ? queue_skip_q[QUEUE_LAST] : queue_skip_q[queue_head_q[1:0]];
+  assign queue_front_shift = queue_head_q[2] ? queue_shift_q[QUEUE_LAST] : queue_shift_q[queue_head_q[1:0]];
+
   always_ff @(posedge clk) begin
     if (front_load) begin
-      front_skip_q <= queue_filled ? queue_skip_q[queue_head_q] : descriptor.skip_beats;
-      front_shift_q <= queue_filled ? queue_shift_q[queue_head_q] : descriptor.shift_bytes;
+      front_skip_q <= queue_filled ? queue_front_skip : descriptor.skip_beats;
+      front_shift_q <= queue_filled ? queue_front_shift : descriptor.shift_bytes;
     end
     if (enqueue) begin
       queue_skip_q[queue_tail_q] <= descriptor.skip_beats;
@@ -133,9 +142,20 @@ module xlat_strip_aligner
     end
   end
 
+  // Arm the checks once a reset has acted
+  // A random two-state start draws four-state variables only, so this bit keeps its start value and
+  // holds the checks off until the domain's reset has cleared the state. Only the checks read it, and
+  // synthesis drops it.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   // Check overflow
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (!reset && checks_armed)
       assert (!(enqueue && !dequeue && queue_count_q == 3'(QUEUE_DEPTH)));
   end
 
@@ -167,6 +187,13 @@ module xlat_strip_aligner
       written_after[step] = write_pointer - read_pointer_q - 7'(step);
   end
 
+  // Index the counts past a read target by the skip alone
+  // A 3-bit index of skip plus one into five entries would read past the end and give x.
+  always_comb begin
+    for (int step = 0; step < 4; step++)
+      written_after_target[step] = written_after[step + 1];
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       open_q <= 1'b0;
@@ -178,7 +205,7 @@ module xlat_strip_aligner
         open_q <= 1'b1;
         read_pointer_q <= target + 7'd1;
       end
-      written_count_q <= read ? written_after[{1'b0, skip_term} + 3'd1] : written_after[0];
+      written_count_q <= read ? written_after_target[skip_term] : written_after[0];
       ram_valid_q <= read | (ram_valid_q & ~newer_load);
     end
   end
