@@ -73,8 +73,9 @@ endef
 
 equiv: equiv-synth equiv-place
 
+EQUIV_SYNTH_FOLDER ?= synth
 equiv-synth: $(EQUIV_SYNTH_NETLIST)
-	$(call equiv_run,synth,$(EQUIV_SYNTH_NETLIST),,EQUIVALENT)
+	$(call equiv_run,$(EQUIV_SYNTH_FOLDER),$(EQUIV_SYNTH_NETLIST),,EQUIVALENT)
 
 equiv-place: $(RESULTS)/3_place.odb
 	$(call equiv_run,place,$(EQUIV_PLACED_NETLIST),$(EQUIV_SCAN_OUTPUTS),EQUIVALENT)
@@ -87,3 +88,23 @@ equiv-bad: $(RESULTS)/3_place.odb
 	@mkdir -p $(dir $(EQUIV_BAD_NETLIST))
 	python3 $(XLAT_ROOT)/tests/cases/make_bad_netlist.py $(EQUIV_PLACED_NETLIST) $(EQUIV_BAD_NETLIST)
 	$(call equiv_run,bad,$(EQUIV_BAD_NETLIST),$(EQUIV_SCAN_OUTPUTS),NOT-EQUIVALENT,$(EQUIV_BAD_NETLIST).outputs)
+
+# Take the spare entries out of the head queue in a copy of the RTL, and expect the reference's unknowns to stop
+# the run before any proof
+EQUIV_X_PATCH := $(XLAT_ROOT)/tests/cases/equiv_x_bad.patch
+EQUIV_X_RTL := $(XLAT_ROOT)/build/equiv/x_bad_rtl
+
+.PHONY: equiv-x-bad
+equiv-x-bad: $(EQUIV_SYNTH_NETLIST)
+	@rm -rf $(EQUIV_X_RTL); mkdir -p $(EQUIV_X_RTL)
+	@cp -r $(XLAT_ROOT)/rtl $(EQUIV_X_RTL)/rtl
+	@patch -s -d $(EQUIV_X_RTL) -p1 < $(EQUIV_X_PATCH) || { echo "FAIL  equiv-x-bad: $(EQUIV_X_PATCH) did not apply"; exit 1; }
+	@sed 's|^rtl/|$(EQUIV_X_RTL)/rtl/|' $(FILELIST) > $(EQUIV_X_RTL)/files.f
+	@status=0; $(MAKE) --no-print-directory -o $(EQUIV_SYNTH_NETLIST) equiv-synth FILELIST=$(EQUIV_X_RTL)/files.f EQUIV_SYNTH_FOLDER=x_bad \
+		> $(EQUIV_X_RTL)/equiv.log 2>&1 || status=$$?; \
+	grep -E '^equiv |^  x ' $(EQUIV_X_RTL)/equiv.log; \
+	if [ $$status -eq 0 ]; then echo "FAIL  equiv-x-bad: the reference with unknowns passed"; exit 1; fi; \
+	grep -q 'FAIL, the reference has values that the RTL leaves unknown' $(EQUIV_X_RTL)/equiv.log \
+		|| { echo "FAIL  equiv-x-bad: the run failed, but not on the reference's unknowns"; exit 1; }; \
+	grep -q 'proving' $(EQUIV_X_RTL)/equiv.log && { echo "FAIL  equiv-x-bad: a proof was started"; exit 1; }; \
+	echo "PASS  equiv-x-bad: the reference's unknowns stopped the run before the proof"
