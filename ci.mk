@@ -14,7 +14,7 @@ PLACED_DEF := $(RESULTS)/3_place.def
 CI_JOBS ?= 3
 CI_MUTANT_THREADS ?= 6
 CI_STEPS := design-json-check design-json-bad floorplan signoff-bench $(if $(filter 1,$(CI_MUTANTS)),signoff-mutants) place \
-	check-placed check-placed-bad check-floorplan check-floorplan-bad equiv equiv-bad signoff-early
+	check-placed check-placed-bad check-floorplan check-floorplan-bad equiv equiv-bad equiv-x-bad signoff-early
 
 # Every step gets the same thread counts, so that the flow's input stamps match from step to step
 CI_STEP_MAKE = $(MAKE) --no-print-directory FLOW_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS) CI_THREADS=$(CI_THREADS)
@@ -51,7 +51,7 @@ ci-step-%:
 	printf "%-4s  %-22s %5d s\n" $$verdict $* $$seconds | tee $(CI_LOGS)/$*.verdict
 
 # Order the steps by the stage that each reads
-CI_AFTER_FLOORPLAN := signoff-bench signoff-mutants place
+CI_AFTER_FLOORPLAN := signoff-bench signoff-mutants place equiv-x-bad
 CI_AFTER_PLACE := check-placed check-placed-bad check-floorplan check-floorplan-bad equiv equiv-bad signoff-early
 $(addprefix ci-step-,$(CI_AFTER_FLOORPLAN)): ci-step-floorplan
 $(addprefix ci-step-,$(CI_AFTER_PLACE)): ci-step-place
