@@ -141,7 +141,7 @@ proc draw_units {} {
     # The viewer hatches every macro together with the placement blockages, and a marker would need a rectangle
     # that its Tcl commands do not take, so rulers stand in for an outline.
     foreach blockage [$block getBlockages] {
-        if {[$blockage isSoft] || [$blockage getInstance] ne "NULL"} {
+        if {[$blockage isSoft] || [$blockage getInstance] ne "NULL" || ([$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0)} {
             continue
         }
         set box [$blockage getBBox]
