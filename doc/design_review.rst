@@ -148,6 +148,84 @@ Second round
      - A read of the low word copies the high word into a snapshot, which the next high-word read returns; counters can be preset so that a test reaches the carry.
      - ``registers`` (a counter preset just below a carry, read under full-rate traffic)
 
+Implementation
+--------------
+
+These cases were found on the RTL and its checks after the design was
+complete. The RTL changes keep every port and register behaviour, and the
+synthesized netlist keeps its 11,926 registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - Array reads past their depth gave the equivalence reference unknown values, which the proof then let take any value: the 3-bit patch and insert indices into the six-entry head queue, the head index into the strip aligner's five-entry queue, the strip aligner's written-beat count indexed by the skip plus one, and the counter index into the six counters.
+     - medium
+     - Indices 6 and 7 read entries 4 and 5 of the head queue and counters 4 and 5. Bit 2 of the strip aligner's head index selects its last entry, and the written-beat count is indexed by the skip alone.
+     - the proofs of the synthesized and placed netlists, which allow no unknown value; a reference with an x, z, undriven, ``full_case`` or ``parallel_case`` finding fails before the proof, as the RTL before the fix does with five x findings
+   * - I2
+     - Pairs of events that never coincide, written as if and else if, became choices with an x default in the reference: the head builder's decided flag, the parser's record queue, the register file's tag stage, and the insert aligner's template count and flush flag.
+     - low
+     - Each event is tested in a statement of its own, with the one that wins last, so the priority is unchanged.
+     - as I1
+   * - I3
+     - The planted bad netlist changed the first NAND gate, whose cone reached registers. The proof could not pair the registers and ended without an answer after 790 s, and the check accepted that.
+     - medium
+     - The case changes a two-input NAND or NOR gate whose cone reaches functional outputs and no register, found by structure. Only a verdict that the netlists differ passes, with the waves of the difference and a difference at an output of that gate.
+     - ``make equiv-bad``: four runs, each with the difference at ``apb_pready`` in 94 to 133 s
+   * - I4
+     - The reset runs from a random two-state start dropped the design's assertions, because they fired at the first edges on state that the synchronized reset, itself random, had not yet cleared.
+     - medium
+     - Each module with assertions arms them at the first edge of its domain's reset, with a two-state flag that has a start value. Only the assertions read the flag, so the synthesized netlist is unchanged.
+     - ``bench-random-start`` with the assertions on (seeds 1 to 3); 74 more runs at seeds 4 to 40; a four-state flag without a start value let assertions fire at seeds 2, 3 and 6
+
+Closure round
+-------------
+
+These cases were found on the layout of run r05 and its records, after the
+RTL freeze. The runs that decided each fix are in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The floorplan sized the core from each synthesized netlist at 48%, so any change to the netlist after the freeze would have moved the frozen outline.
+     - medium
+     - The outline is derived once in the plan and held in the flow settings as ``DIE_AREA`` and ``CORE_AREA``; the utilization of a later netlist is only reported.
+     - floorplan check (``outline_setting``), sign-off's outline goal
+   * - C2
+     - 87 flip-flops (synchronizer stages and crossing capture registers) stayed outside the chains, so no pattern could load or observe them.
+     - medium
+     - Every flop is a scan flop. Each synchronizer's first stage is followed in its chain by its own second stage, in the chain of its clock, so no chain crosses a domain or ends on a first stage.
+     - ``scan-sim`` (every flip-flop counted and found in its place), the placed-layout and floorplan checks, sign-off's crossings check
+   * - C3
+     - The chains were ordered by location before the clock tree existed, so chain neighbours sat under different leaf buffers, and 5,207 hold buffers (r05) padded the shift paths.
+     - medium
+     - After the tree is built the chains are laid out again leaf net by leaf net, in the order of a walk down the tree.
+     - hold buffers by path end in the stage reports, run r06
+   * - C4
+     - More than a thousand M4 pins of the two template macros faced each other across a 5.78 um channel, and global routing overflowed there by 229 tracks (r05, rebuilt).
+     - medium
+     - The template pair starts at x = 156.3 um, east of the context macros, which gives its channel 10 um, and the cells below the channel's mouth are held to 40%. The pair stays above y = 110 um, 22 um clear of the keep-out, so case B3 stays fixed.
+     - global-route overflow in the run records (19 tracks in run r06)
+   * - C5
+     - The stock global-route step repaired every hold end to the 8 ps margin once more, 1,501 buffers for 167 ends that missed by up to 7 ps.
+     - low
+     - The stock repair is skipped, and the global-route hook repairs only the ends under 6 ps.
+     - sign-off's slack check, run r06
+
 Surviving mutants
 -----------------
 

@@ -355,32 +355,31 @@ the outline. The utilization that a later netlist reaches in this core is
 reported as a figure, and the floorplan check holds it within 4 points of
 48%.
 
+The layout as built is shown in the README's picture, with the cells
+coloured by unit. Only registers keep their unit's name after synthesis,
+so each other cell is shown in the unit of the nearest register.
+
 .. list-table::
    :header-rows: 1
 
    * - Region
      - Content
    * - north-west
-     - tag macros in a row of two mirrored pairs, pins facing the channels that hold the hash, parity and compare
+     - tag macros in a row of two mirrored pairs, from x = 3.2 um, with the hash, parity and compare logic in their channels and below them
    * - north centre
-     - context macros as two mirrored pairs, west of x = 155 um, the nearer pair driven from the nearer tags
+     - context macros as two mirrored pairs from x = 62.9 to 152.8 um, each pair's pins facing a 10 um channel; the register file's table staging sits below them
    * - north-east
-     - template macros as a mirrored pair along the north edge, east of x = 160 um and above y = 110 um, with the encapsulator and head queue in their channel
+     - template macros as a mirrored pair along the north edge from x = 156.3 um and above y = 110.4 um, pins facing a 10 um channel that holds only their clock buffers; the cells in the 12 um below its mouth are held to 40%
    * - west
      - ingress, header window and parser, next to the ingress pins
    * - south-west
-     - payload FIFO register files, flush with the south edge
-   * - middle
-     - strip aligner, then the insert aligner around the keep-out, then egress at the east edge
-   * - south centre
-     - register file and APB slave, next to the APB, clock and scan pins
-
-Macros are placed R0 or MY only, so that pins stay on M4 and face their
-logic. The process monitor takes a keep-out from (162.5, 62.5) to (187.5,
-87.5) um, measured from the die's lower-left corner, with no cells and no
-routing on M1 to M7. It lies where the insert aligner runs, so the
-256-bit datapath passes above and below it, and the aligners get
-placement density screens rather than more area.
+     - payload FIFO register files flush with the south edge from x = 40.2 um, with the FIFO's flip-flops west of them
+   * - centre-west
+     - strip aligner, translator and the first half of the head builder and patch logic, between the parser and the context macros
+   * - centre
+     - APB slave and register file, below the context macros and towards the APB, clock and scan pins
+   * - east
+     - head queue, encapsulator and insert aligner around the keep-out, with the datapath passing above and below it, then egress along the east edge
 
 Power grid
 ----------
