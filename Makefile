@@ -179,7 +179,7 @@ picture:
 # Copy the picture of the units into the documents
 doc-picture: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory picture XLAT_STAGE=6_final
-	cp $(REPORTS)/6_final_units.png $(XLAT_ROOT)/doc/images/xlat_layout_new.png
+	cp $(REPORTS)/6_final_units.png $(XLAT_ROOT)/doc/images/xlat_layout.png
 
 clean:
 	rm -rf $(XLAT_BUILD)/results $(XLAT_BUILD)/logs $(XLAT_BUILD)/reports $(XLAT_BUILD)/objects \
@@ -187,6 +187,7 @@ clean:
 		$(XLAT_BUILD)/scan_chains.txt $(XLAT_BUILD)/scan_chains_cts.txt $(XLAT_BUILD)/handoff $(XLAT_BUILD)/cases \
 		$(XLAT_ROOT)/build/handoff_check
 
-# Continuous-integration and check targets
+# Testbench, continuous-integration and check targets
+include $(XLAT_ROOT)/tools/sim.mk
 include $(XLAT_ROOT)/ci.mk
 include $(XLAT_ROOT)/signoff.mk
