@@ -44,7 +44,10 @@ if {$source ne ""} {
     puts "eco: parasitics extracted, since sign-off has none newer than the layout"
 }
 
-# Count what fails
+# Count what fails, hold by the repair's own margin
+# The router's extraction read hold at a context macro's input 3.7 ps better than sign-off did (r07), so an end
+# under the margin counts as a miss here, even where this timer passes it.
+set ::hold_margin 5.0
 proc failures {} {
     set setup [sta::worst_slack_cmd max]
     set hold [sta::worst_slack_cmd min]
@@ -53,7 +56,7 @@ proc failures {} {
     set fanout [sta::max_fanout_violation_count]
     puts [format "eco: setup %.1f ps, hold %.1f ps, slew %d, capacitance %d, fanout %d" \
         [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew $capacitance $fanout]
-    expr {($setup < 0) + ($hold < 0) + $slew + $capacitance + $fanout}
+    expr {($setup < 0) + ($hold * 1e12 < $::hold_margin) + $slew + $capacitance + $fanout}
 }
 foreach scene {slow fast shift_slow shift_fast} {
     report_checks -path_delay min_max -scenes $scene -format end -group_path_count 1
@@ -78,14 +81,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, setup and hold
-# Only ends under 2 ps of hold are padded, about what this timer and sign-off's differ by on the same
-# parasitics; the flow's margin of 8 ps would pad hundreds of ends that sign-off passes.
+# Only ends under the margin are padded; the flow's margin of 8 ps would pad hundreds of ends that sign-off
+# passes.
 source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -skip_cell_moves
-repair_timing -hold -hold_margin 2 -hold_missed_only -skip_cell_moves
+repair_timing -hold -hold_margin $::hold_margin -hold_missed_only -skip_cell_moves
 
 # Legalize the new and resized cells alone
 set changed {}

@@ -6,7 +6,8 @@ the sign-off command at four. WNS and TNS are setup at the slow corner,
 hold is the worst hold slack at the fast corner, both from the sign-off
 command where it ran and from the flow's own report otherwise. Cells count
 every placed instance but fill and taps. Overflow is the global router's
-total, and DRC is the router's markers after detailed routing.
+total in tracks after its first full route of the stage, and DRC is the
+router's markers after detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -36,27 +37,27 @@ total, and DRC is the router's markers after detailed routing.
      - +98.8
      - 0
      - +2.7
-     - not kept
+     - not kept, and its layout scripts were never committed, so it cannot be rebuilt
      - 0
      - 7,565
      - 46,915
      - r02_first_signoff.rst
    * - r03
      - GDS, whole sign-off (FAIL, 27 passed)
-     - not kept
+     - not kept (as r02)
      - 0
      - −0.6
-     - not kept
+     - not kept (as r02)
      - 0
-     - not kept
-     - not kept
+     - not kept (as r02)
+     - not kept (as r02)
      - r03_hold_and_drop.rst
    * - r04
      - ECO and GDS, whole sign-off (FAIL on the record alone, 28 passed)
      - +64.5
      - 0
      - +5.1
-     - not kept
+     - 229, from its commit rebuilt to global route (r06)
      - 0
      - 7,521
      - 46,006
@@ -66,11 +67,31 @@ total, and DRC is the router's markers after detailed routing.
      - +64.5
      - 0
      - +5.1
-     - not kept
+     - 229, as r04
      - 0
      - 7,521
      - 46,006
      - r05_signed_off.rst
+   * - r06, chains along the tree
+     - GDS, sign-off's slack check only
+     - +116.6
+     - 0
+     - +4.4
+     - 236
+     - 0
+     - 7,208
+     - 40,523
+     - r06_scan_order_and_channel.rst
+   * - r06, wider template channel
+     - GDS, sign-off's slack check only
+     - +100.1
+     - 0
+     - +5.5
+     - 19
+     - 0
+     - 7,322
+     - 41,696
+     - r06_scan_order_and_channel.rst
 
 ``signoff.csv`` is generated: the sign-off command writes it in a run with
 ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), here run r05, and

@@ -59,17 +59,13 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 
 # Crossings
+# Every flop is a scan flop, so the shift mode only shifts chains and is not searched; the reset bypass of
+# scan_mode needs no entry there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each port reset enters its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in test, scan_mode selects each port reset directly, and the tester drives it between shift edges"
 
 [[crossing]]
 scheme = "synchroniser"
