@@ -65,10 +65,13 @@ handoff: $(RESULTS)/6_final.gds
 
 # Read-back check of the views
 # Each corner's timing is measured twice in OpenSTA: flat from the netlist and its parasitics, and through the
-# timing view as one cell. A port passes when its setup and hold slack agree within the tolerance.
+# timing view as one cell. A port passes when the view gives no more than 2 ps above its flat slack, which
+# would hide a miss at the top, and no more than 6 ps below it. The view merges rise and fall through gates
+# that are not unate, and read s_axis_tlast's setup 5.2 ps low at the slow corner (r07).
 HANDOFF_CHECK := $(XLAT_ROOT)/build/handoff_check
 HANDOFF_UNTIMED := $(XLAT_ROOT)/scripts/check_handoff.untimed
-HANDOFF_TOLERANCE := 2
+HANDOFF_OPTIMISTIC := 2
+HANDOFF_PESSIMISTIC := 6
 CHECK_STA ?= $(shell command -v sta)
 
 # Measure the port slack of one corner
@@ -99,19 +102,20 @@ check-handoff:
 		$(call handoff_port_slack,$$corner,model,$(HANDOFF)/xlat_$$corner.lib,$(HANDOFF_CHECK)); \
 	done; \
 	python3 $(XLAT_ROOT)/scripts/check_handoff.py timing $(HANDOFF_CHECK) --untimed $(HANDOFF_UNTIMED) \
-		--tolerance $(HANDOFF_TOLERANCE) || status=1; \
+		--optimistic $(HANDOFF_OPTIMISTIC) --pessimistic $(HANDOFF_PESSIMISTIC) || status=1; \
 	test $$status -eq 0
 
-# Drop a pin from a copy of the slow view, shift one arc and close the keep-out in a copy of the abstract,
+# Drop a pin from a copy of the slow view, make one arc harder and one easier, and close the keep-out in a copy of the abstract,
 # and expect each to be caught
 HANDOFF_BAD := $(HANDOFF_CHECK)/bad
 HANDOFF_BAD_PIN := s_axis_tvalid
 HANDOFF_BAD_ARC := s_axis_tdata[7]
+HANDOFF_BAD_EARLY_ARC := s_axis_tdata[8]
 
 check-handoff-bad:
 	$(call handoff_check_folder,$(HANDOFF_BAD))
 	@python3 $(XLAT_ROOT)/tests/cases/make_bad_handoff_view.py $(HANDOFF)/xlat_slow.lib $(HANDOFF_BAD)/xlat_slow.lib \
-		--drop '$(HANDOFF_BAD_PIN)' --shift '$(HANDOFF_BAD_ARC)' --by 20 --lef $(HANDOFF)/xlat.lef $(HANDOFF_BAD)/xlat.lef \
+		--drop '$(HANDOFF_BAD_PIN)' --shift '$(HANDOFF_BAD_ARC)' --by 20 --shift '$(HANDOFF_BAD_EARLY_ARC)' --by -8 --lef $(HANDOFF)/xlat.lef $(HANDOFF_BAD)/xlat.lef \
 		|| { echo "FAIL  check-handoff-bad: no bad view was written"; exit 1; }
 	@status=0; \
 	python3 $(XLAT_ROOT)/scripts/check_handoff.py views $(HANDOFF) --untimed $(HANDOFF_UNTIMED) --sdc $(FUNC_SDC) \
@@ -120,7 +124,7 @@ check-handoff-bad:
 	$(call handoff_port_slack,slow,flat,,$(HANDOFF_BAD)); \
 	$(call handoff_port_slack,slow,model,$(HANDOFF_BAD)/xlat_slow.lib,$(HANDOFF_BAD)); \
 	python3 $(XLAT_ROOT)/scripts/check_handoff.py timing $(HANDOFF_BAD) --untimed $(HANDOFF_UNTIMED) \
-		--tolerance $(HANDOFF_TOLERANCE) --corners slow > $(HANDOFF_BAD)/timing.log 2>&1; \
+		--optimistic $(HANDOFF_OPTIMISTIC) --pessimistic $(HANDOFF_PESSIMISTIC) --corners slow > $(HANDOFF_BAD)/timing.log 2>&1; \
 	timing=$$?; cat $(HANDOFF_BAD)/timing.log; \
 	if [ $$views -eq 0 ] || ! grep -q '^FAIL  pins/slow .*$(HANDOFF_BAD_PIN)' $(HANDOFF_BAD)/views.log; then \
 		echo "FAIL  check-handoff-bad: the dropped pin $(HANDOFF_BAD_PIN) was not caught"; exit 1; fi; \
@@ -128,4 +132,6 @@ check-handoff-bad:
 		echo "FAIL  check-handoff-bad: the obstruction in the keep-out was not caught"; exit 1; fi; \
 	if [ $$timing -eq 0 ] || ! grep -qF '$(HANDOFF_BAD_ARC) flat' $(HANDOFF_BAD)/timing.log; then \
 		echo "FAIL  check-handoff-bad: the shifted arc of $(HANDOFF_BAD_ARC) was not caught"; exit 1; fi; \
-	echo "PASS  check-handoff-bad: dropped pin $(HANDOFF_BAD_PIN), arc of $(HANDOFF_BAD_ARC) shifted by 20 ps and closed keep-out all rejected"
+	if ! grep -qF '$(HANDOFF_BAD_EARLY_ARC) flat' $(HANDOFF_BAD)/timing.log; then \
+		echo "FAIL  check-handoff-bad: the arc of $(HANDOFF_BAD_EARLY_ARC) made 8 ps easier was not caught"; exit 1; fi; \
+	echo "PASS  check-handoff-bad: dropped pin $(HANDOFF_BAD_PIN), arcs of $(HANDOFF_BAD_ARC) 20 ps harder and $(HANDOFF_BAD_EARLY_ARC) 8 ps easier, and closed keep-out all rejected"

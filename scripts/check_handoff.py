@@ -370,7 +370,8 @@ def check_timing(args, verdicts):
     except (OSError, ValueError) as error:
         verdicts.report("inputs", False, str(error))
         return
-    print(f"tolerance {args.tolerance:g} ps between each port's slack in the flat timing and through the timing view")
+    print(f"each port's slack through the timing view may lie {args.optimistic:g} ps above and {args.pessimistic:g} ps below"
+          " its slack in the flat timing")
 
     # Compare each port's worst setup and hold slack, flat against the view
     for corner in args.corners:
@@ -397,7 +398,7 @@ def check_timing(args, verdicts):
                 gap = model_slack - flat_slack
                 if abs(gap) > abs(worst) or worst_port is None:
                     worst, worst_port = gap, name
-                if abs(gap) > args.tolerance:
+                if gap > args.optimistic or -gap > args.pessimistic:
                     faults[name] = f"flat {flat_slack:.2f}, view {model_slack:.2f} ps"
             detail = f"{compared} ports, largest gap {worst:+.2f} ps at {worst_port}"
             if faults:
@@ -422,7 +423,8 @@ def main():
     timing = commands.add_parser("timing", help="port slack of the flat timing against the timing views")
     timing.add_argument("tables")
     timing.add_argument("--untimed", required=True)
-    timing.add_argument("--tolerance", type=float, required=True)
+    timing.add_argument("--optimistic", type=float, required=True, help="ps that the view may give above flat")
+    timing.add_argument("--pessimistic", type=float, required=True, help="ps that the view may give below flat")
     timing.add_argument("--corners", nargs="+", default=list(CORNERS))
     args = parser.parse_args()
 

@@ -26,8 +26,8 @@ def main():
     parser.add_argument("good")
     parser.add_argument("bad")
     parser.add_argument("--drop", required=True, help="pin whose group is removed")
-    parser.add_argument("--shift", required=True, help="input pin whose setup arc is made later")
-    parser.add_argument("--by", type=float, required=True, help="shift in the view's time unit")
+    parser.add_argument("--shift", required=True, action="append", help="input pin whose setup arc is moved")
+    parser.add_argument("--by", type=float, required=True, action="append", help="shift in the view's time unit, one a pin")
     parser.add_argument("--lef", nargs=2, metavar=("GOOD", "BAD"), help="abstract to copy with an obstruction in the keep-out")
     args = parser.parse_args()
 
@@ -40,22 +40,25 @@ def main():
     text = text[:start] + text[end:]
     print(f"dropped pin {args.drop}")
 
-    # Add the shift to every value of the pin's setup tables
-    start, end = pin_span(text, args.shift)
-    group = text[start:end]
-    setup = re.search(r"timing\s*\(\s*\)\s*\{[^{}]*timing_type\s*:\s*setup_rising\s*;.*?\n      \}", group, re.S)
-    if not setup:
-        sys.exit(f"no setup_rising arc on {args.shift}")
+    # Add each shift to every value of its pin's setup tables
+    if len(args.shift) != len(args.by):
+        sys.exit("give one --by for each --shift")
+    for pin, by in zip(args.shift, args.by):
+        start, end = pin_span(text, pin)
+        group = text[start:end]
+        setup = re.search(r"timing\s*\(\s*\)\s*\{[^{}]*timing_type\s*:\s*setup_rising\s*;.*?\n      \}", group, re.S)
+        if not setup:
+            sys.exit(f"no setup_rising arc on {pin}")
 
-    def shifted(values):
-        numbers = re.sub(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", lambda number: f"{float(number.group()) + args.by:g}", values.group(2))
-        return values.group(1) + numbers + values.group(3)
+        def shifted(values):
+            numbers = re.sub(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", lambda number: f"{float(number.group()) + by:g}", values.group(2))
+            return values.group(1) + numbers + values.group(3)
 
-    arc, count = re.subn(r'(values\s*\()([^;]*)(\)\s*;)', shifted, setup.group())
-    if not count:
-        sys.exit(f"the setup arc of {args.shift} has no values")
-    text = text[:start] + group[:setup.start()] + arc + group[setup.end():] + text[end:]
-    print(f"shifted {count} setup tables of {args.shift} by {args.by:g}")
+        arc, count = re.subn(r'(values\s*\()([^;]*)(\)\s*;)', shifted, setup.group())
+        if not count:
+            sys.exit(f"the setup arc of {pin} has no values")
+        text = text[:start] + group[:setup.start()] + arc + group[setup.end():] + text[end:]
+        print(f"shifted {count} setup tables of {pin} by {by:g}")
 
     with open(args.bad, "w") as handle:
         handle.write(text)
