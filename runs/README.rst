@@ -93,6 +93,27 @@ router's markers after detailed routing.
      - 41,696
      - r06_scan_order_and_channel.rst
 
+   * - r07
+     - make signoff with ``--record``: SIGNOFF FAIL (crossings, slack), one own check failed
+     - +81.8
+     - 0
+     - −1.0
+     - 36
+     - 0
+     - 7,279
+     - 41,442
+     - r07_first_closing_run.rst
+   * - r08
+     - make signoff with ``--record``: SIGNOFF PASS, every own check passes
+     - +81.8
+     - 0
+     - +2.1
+     - 36
+     - 0
+     - 7,279
+     - 41,449
+     - r08_closing_run.rst
+
 ``signoff.csv`` is generated: the sign-off command writes it in a run with
-``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), here run r05, and
+``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), here run r08, and
 later runs are held to its figures.
