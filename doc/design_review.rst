@@ -219,7 +219,7 @@ RTL freeze. The runs that decided each fix are in runs/.
      - More than a thousand M4 pins of the two template macros faced each other across a 5.78 um channel, and global routing overflowed there by 229 tracks (r05, rebuilt).
      - medium
      - The template pair starts at x = 156.3 um, east of the context macros, which gives its channel 10 um, and the cells below the channel's mouth are held to 40%. The pair stays above y = 110 um, 22 um clear of the keep-out, so case B3 stays fixed.
-     - global-route overflow in the run records (19 tracks in run r06)
+     - global-route overflow in the run records (19 tracks in a trial of run r06, 36 in the closing run r08)
    * - C5
      - The stock global-route step repaired every hold end to the 8 ps margin once more, 1,501 buffers for 167 ends that missed by up to 7 ps.
      - low

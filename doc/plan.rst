@@ -405,6 +405,48 @@ all. The feed points are where a net's M9 straps cross its bump
 footprints, and nowhere else. The first placement gets an early drop
 analysis from these feeds.
 
+Size
+----
+
+The requirements plan about 50,000 cells as placed, and the plan counted
+about 12,000 of them as hold buffers for the macro inputs and scan shift.
+The block as built is smaller. Synthesis gives 36,130 cells (11,926
+registers), and the final layout of run r08 holds 41,449 placed cells by
+the sign-off command's count, plus 5,186 taps and the fill. The stage
+report of the same layout sorts its cells as follows (it counts 41,462, 13
+more than the sign-off command, a difference that was not traced).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells (run r08)
+   * - registers, every one a scan flop
+     - 11,926
+   * - clock gates
+     - 64
+   * - combinational logic, tie cells included
+     - 24,376
+   * - clock tree, macro clock buffers included
+     - 593
+   * - hold buffers (8 on scan paths, 726 on register data, 545 on macro inputs, 29 on mixed paths)
+     - 1,308
+   * - repair buffers of placement and routing
+     - 1,934
+   * - port buffers
+     - 690
+   * - scan enable tree and chain port buffers
+     - 571
+   * - taps
+     - 5,186
+
+Hold buffers came out at about a tenth of the planned 12,000, because the
+macro clock pins hang on the register tree and the scan chains follow the
+tree's leaves. The planned size is therefore corrected to about 41,500
+placed cells and 5,200 taps. ``HEADER_WINDOW_BYTES`` stays at 128 bytes:
+a larger window would only add storage that no check reads, and no logic
+is added to reach a cell count.
+
 Timing budgets
 --------------
 
