@@ -213,5 +213,7 @@ signoff-run: eco
 		| tee $(SIGNOFF_SIM_ROOT)/build/signoff/full.log
 
 # Hold the final layout to the floorplan targets
-check-floorplan-final: eco
+# The layout is judged as it stands: an ECO here would read the sign-off command's new parasitics and change
+# the layout that the command has just passed.
+check-floorplan-final:
 	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(RESULTS)/6_final.def FLOORPLAN_CHAINS=$(SCAN_CHAINS)
