@@ -11,10 +11,10 @@ surroundings and what it delivers. Port behaviour is specified in the
 interface document (Fluteon-XLAT interface), and the design behind it in the
 plan (Fluteon-XLAT plan).
 
-Figures carry the run that made them. Run r05 is the sign-off of the layout
-of commit 60ca962. The figures will be renewed from the closing run, so they
-are kept in tables. Figures that rest on the macros' typical-only timing view
-or on their assumed power are estimates.
+Figures carry the run that made them. Run r08 is the closing sign-off of
+the layout of commit 91f84d0, and its verdict is SIGNOFF PASS. Figures that
+rest on the macros' typical-only timing view or on their assumed power are
+estimates.
 
 Hand-off
 --------
@@ -73,16 +73,16 @@ measured from it with the block in R0. The abstract has ``CLASS BLOCK`` and no
      - Run
    * - die
      - 235.44 x 159.84 um (37,633 um\ :sup:`2`)
-     - r05
+     - r08
    * - core
      - 231.12 x 155.52 um
-     - r05
+     - r08
    * - placed cells, taps and fill excluded
-     - 46,006, with 7,521 um\ :sup:`2` of cell area
-     - r05
+     - 41,449, with 7,279 um\ :sup:`2` of cell area
+     - r08
    * - macros
      - 14, with 11,167 um\ :sup:`2`
-     - r05
+     - r08
 
 Orientation and the bump array
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -164,11 +164,12 @@ through. This is not settled by this hand-off.
 Pins
 ----
 
-Every pin lies on the east, west or south edge. The pins of a group are
-placed 0.48 um apart, in the order below from the lower end of the edge. The
-full list, with the centre of each pin, is ``xlat_pins.txt``.
+Every pin lies on the east, west or south edge, in the order below from the
+lower end of the edge. Adjacent pins are 0.48 or 0.432 um apart (once 0.528
+um on the south edge). The full list, with the centre of each pin, is
+``xlat_pins.txt``.
 
-.. list-table:: Pins by edge (run r05 layout)
+.. list-table:: Pins by edge (run r08 layout)
    :header-rows: 1
 
    * - Edge
@@ -219,17 +220,17 @@ the same in both modes.
    * - ``clk``
      - 1.0 ns
      - 10 ns
-     - 249.0 ps
-     - 181.6 ps
-     - 143.5 ps
-     - r05
+     - 253.4 ps
+     - 185.0 ps
+     - 146.2 ps
+     - r08
    * - ``pclk``
      - 10 ns
      - 10 ns
-     - 120.0 ps
-     - 87.9 ps
-     - 69.3 ps
-     - r05
+     - 113.1 ps
+     - 81.1 ps
+     - 62.5 ps
+     - r08
 
 .. list-table:: Tree quality
    :header-rows: 1
@@ -238,17 +239,17 @@ the same in both modes.
      - Value
      - Run
    * - skew at the registers
-     - 62 ps
-     - r05
+     - 64 ps
+     - r08
    * - largest offset from the mean at the ``clk`` port registers, SS
-     - 33.2 ps of 50 allowed (629 registers)
-     - r05
+     - 29.7 ps of 50 allowed (629 registers)
+     - r08
    * - largest offset from the mean at the ``pclk`` port registers, SS
-     - 2.4 ps (81 registers)
-     - r05
+     - 1.5 ps (81 registers)
+     - r08
    * - clock slew at the registers, TT
-     - 32 ps of 60 allowed
-     - r05
+     - 33 ps of 60 allowed
+     - r08
 
 The two clocks are asynchronous. The block bounds its own crossings (1 ns of
 maximum delay and no hold relation), so you need no constraint between them.
@@ -354,30 +355,32 @@ domain. Sign-off holds the scan ports, and every port in shift mode, to 0 to
      - Hold at FF
      - Run
    * - func
-     - +64.5 ps
-     - +191.3 ps
-     - +259.7 ps
-     - +22.5 ps
-     - +11.6 ps
-     - +5.1 ps
-     - r05 (estimate where a path meets a macro)
+     - +81.8 ps
+     - +214.5 ps
+     - +273.6 ps
+     - +17.6 ps
+     - +18.3 ps
+     - +2.1 ps
+     - r08 (estimate where a path meets a macro)
    * - shift
-     - +781.9 ps
-     - +857.0 ps
-     - +900.7 ps
-     - +22.5 ps
-     - +11.6 ps
-     - +5.1 ps
-     - r05
+     - +762.9 ps
+     - +844.5 ps
+     - +889.2 ps
+     - +17.6 ps
+     - +14.3 ps
+     - +2.1 ps
+     - r08 (estimate where a path meets a macro)
 
-The router's own timing of the same layout, in ``timing/summary.txt``, lies
-within 2 ps of these figures in the functional mode and within 9 ps in the
-shift mode.
+In both modes the worst hold path at FF ends on a write-data pin of a
+context macro. The router's own timing of the same layout, in
+``timing/summary.txt``, lies within 6.5 ps of these figures in either mode.
+It reads every hold slack up to 3.2 ps higher than the table, so take hold
+from the table.
 
 Timing views
 ------------
 
-Each Liberty view was written in a session of its own corner, from the
+Each Liberty view was written by a timer run of its own corner, from the
 functional constraints without ``set_driving_cell``, because the writer
 counts an input's driving cell into every arc. An input has setup and hold
 arcs against its clock, an output has two clock-to-output arcs (the late one,
@@ -390,10 +393,13 @@ clock-to-output arcs do not, since a timer derates a cell's delay arcs but
 not its checks. Apply the block's own derates to the ``xlat`` instances
 (``set_timing_derate -early -cell_delay 0.95`` and ``-late -cell_delay
 1.05``), and your own clock uncertainty, which none of the arcs contains.
-With those, the read-back check finds every port's slack through the view
-within 2 ps of the flat timing of the netlist with its SPEF (OpenSTA, the
-functional constraints, no driving cells, port delays from the clock pin's
-edge).
+With those, the read-back check compares every port's slack through the view
+with the flat timing of the netlist with its SPEF (OpenSTA, the functional
+constraints, no driving cells, port delays from the clock pin's edge). The
+view never reads more than 0.23 ps above the flat timing. In each gap of the
+table below the view reads low, which is safe for you. The largest is the
+setup of ``s_axis_tlast``, whose path passes gates that are not unate, where
+the view merges rise and fall.
 
 .. list-table:: Largest gap between view and flat timing over 706 ports
    :header-rows: 1
@@ -403,17 +409,17 @@ edge).
      - Hold
      - Run
    * - SS
-     - 0.82 ps
-     - 0.73 ps
-     - r05 layout
+     - 5.24 ps
+     - 0.92 ps
+     - r08 layout
    * - TT
-     - 0.42 ps
+     - 3.76 ps
      - 0.49 ps
-     - r05 layout
+     - r08 layout
    * - FF
-     - 0.40 ps
+     - 2.90 ps
      - 0.34 ps
-     - r05 layout
+     - r08 layout
 
 .. list-table:: Ports that the check does not compare
    :header-rows: 1
@@ -421,7 +427,7 @@ edge).
    * - Port
      - Reason
    * - ``rst_n``, ``presetn``
-     - asynchronous resets with a 1 ns bound into their synchronizers, which the view leaves out. Its arcs for them are single-cycle checks. The block itself uses 115 ps (``rst_n``) and 108 ps (``presetn``) of the bound at SS, without a driving cell.
+     - asynchronous resets with a 1 ns bound into their synchronizers, which the view leaves out. Its arcs for them are single-cycle checks. The block itself uses 184 ps (``rst_n``) and 85 ps (``presetn``) of the bound at SS in run r08, without a driving cell.
    * - ``scan_en``, ``scan_mode``
      - held at 0 in the functional mode, so the view has no arc for them
    * - ``s_axis_tuser[11:15]``
@@ -466,9 +472,11 @@ Scan
 ----
 
 The block has eight chains, from ``scan_in[n]`` to ``scan_out[n]``. Chains 0
-to 6 are on ``clk`` and chain 7 is on ``pclk``, and no chain crosses a domain
-or ends on a synchronizer's first stage. Every stage inverts the shifted data,
-because the kit's scan flip-flop has only an inverted output.
+to 6 are on ``clk`` and chain 7 is on ``pclk``, and no chain crosses a domain.
+The chains hold all flip-flops, the synchronizer stages included. Each
+synchronizer's first stage is followed by its own second stage, so no chain
+ends on a first stage. Every stage inverts the shifted data, because the
+kit's scan flip-flop has only an inverted output.
 
 .. list-table:: Test controls
    :header-rows: 1
@@ -487,10 +495,10 @@ because the kit's scan flip-flop has only an inverted output.
      - selects each port reset directly in place of its synchronizer
 
 In shift, both clocks run at 100 MHz. The lengths below come from the chain
-list ``build/flow/scan_chains.txt``, which flow/scan_stitch.tcl writes after
-the first global placement.
+list ``build/flow/scan_chains_cts.txt``, which flow/scan_reorder.tcl writes
+after the clock tree is built.
 
-.. list-table:: Chains (run r05 layout)
+.. list-table:: Chains (run r08 layout)
    :header-rows: 1
 
    * - Chain
@@ -498,35 +506,31 @@ the first global placement.
      - Flip-flops
    * - 0
      - ``clk``
-     - 1,684
+     - 1,691
    * - 1
      - ``clk``
-     - 1,684
+     - 1,691
    * - 2
      - ``clk``
-     - 1,685
+     - 1,692
    * - 3
      - ``clk``
-     - 1,684
+     - 1,691
    * - 4
      - ``clk``
-     - 1,685
+     - 1,692
    * - 5
      - ``clk``
-     - 1,684
+     - 1,691
    * - 6
      - ``clk``
-     - 1,685
+     - 1,692
    * - 7
      - ``pclk``
-     - 48
+     - 86
    * - outside the chains
      -
-     - 87 (synchronizer stages and registers that capture from the other clock)
-
-The next layout will put every flip-flop into a chain and reorder the chains
-after the clock tree, so every length above will change. Take them again from
-the chain list then.
+     - none (all 11,926 flip-flops are in the chains)
 
 Power
 -----
@@ -544,28 +548,28 @@ power is left out.
      - Run
    * - total
      - 94.7 mW (estimate)
-     - r05
+     - r08
    * - macros
-     - 80.9 mW (estimate)
-     - r05
+     - 80.8 mW (estimate)
+     - r08
    * - clock network
      - 2.4 mW
-     - r05
+     - r08
    * - sequential cells
      - 6.1 mW
-     - r05
+     - r08
    * - combinational cells
      - 5.3 mW
-     - r05
+     - r08
    * - leakage, part of the total
      - 1.8 mW
-     - r05
+     - r08
    * - energy over the window
-     - 439.5 nJ (estimate)
-     - r05
+     - 439.4 nJ (estimate)
+     - r08
 
 The specification counts 30 mW for the macros, as below. Sign-off adds that
-figure to each macro's own Liberty power, so it counts 80.9 mW, and the total
+figure to each macro's own Liberty power, so it counts 80.8 mW, and the total
 and the drop are taken at that higher power.
 
 .. list-table:: Macro power assumed by the specification
@@ -608,7 +612,7 @@ Power grid and bumps
 
 The grid is built by flow/pdn.tcl. Both nets share every layer, and each
 layer's straps of one net alternate with those of the other. The figures
-below are read from the routed layout of run r05, with each position the
+below are read from the routed layout of run r08, with each position the
 centre line of a strap.
 
 .. list-table:: Straps
@@ -683,7 +687,7 @@ net, each crossing three M8 straps of the same net inside the footprint, so
 nine V8 arrays join them there. A strap that only grazes the footprint's edge
 is not counted.
 
-.. list-table:: Bump sites (run r05 layout)
+.. list-table:: Bump sites (run r08 layout)
    :header-rows: 1
 
    * - Site (um)
@@ -802,14 +806,14 @@ assumed power and is an estimate.
      - 14.6 mV, 2.09%
      - 2.61%
      - 3%
-     - r05 (estimate)
+     - r08 (estimate)
    * - VSS
-     - 11.4 mV, 1.63%
+     - 11.3 mV, 1.62%
      - 2.03%
      - 3%
-     - r05 (estimate)
+     - r08 (estimate)
 
-.. list-table:: Worst instances at the workload (cells beside them left out)
+.. list-table:: Worst instances at the workload (taps, fill and row-end cells left out)
    :header-rows: 1
 
    * - Rail
@@ -820,33 +824,33 @@ assumed power and is an estimate.
    * - VDD
      - ``u_payload_fifo.g_lane[2].u_ram.u_ram``
      - (72.06, 16.08)
-     - 14.64 mV
-     - r05 (estimate)
+     - 14.63 mV
+     - r08 (estimate)
    * - VDD
      - ``u_payload_fifo.g_lane[1].u_ram.u_ram``
      - (60.70, 16.08)
      - 13.98 mV
-     - r05 (estimate)
+     - r08 (estimate)
    * - VDD
      - ``u_payload_fifo.g_lane[3].u_ram.u_ram``
      - (88.42, 16.08)
-     - 12.86 mV
-     - r05 (estimate)
+     - 12.84 mV
+     - r08 (estimate)
    * - VSS
      - ``u_lookup.tag_ways[0].u_tag_ram.u_ram``
      - (7.63, 135.50)
-     - 11.39 mV
-     - r05 (estimate)
+     - 11.35 mV
+     - r08 (estimate)
+   * - VSS
+     - ``u_payload_fifo.g_lane[0].u_ram.u_ram``
+     - (44.34, 16.08)
+     - 11.18 mV
+     - r08 (estimate)
    * - VSS
      - ``u_lookup_tag_ways_0_u_tag_ram_u_ram_clk_clock_buffer``
      - (15.39, 156.06)
      - 11.03 mV
-     - r05 (estimate)
-   * - VSS
-     - ``u_payload_fifo.g_lane[0].u_ram.u_ram``
-     - (44.34, 16.08)
-     - 10.91 mV
-     - r05 (estimate)
+     - r08 (estimate)
 
 The payload FIFO's register files on the south edge lie about 50 um from
 their nearest VDD bumps, so they set the VDD drop. The voltage of every pin is in ``signoff/ir/VDD.voltage.csv`` and
