@@ -113,6 +113,16 @@ router's markers after detailed routing.
      - 7,279
      - 41,449
      - r08_closing_run.rst
+   * - r09
+     - release 1.0: make signoff, then the sign-off command with ``--release``
+     - +81.8
+     - 0
+     - +2.1
+     - 36
+     - 0
+     - 7,279
+     - 41,449
+     - r09_release.rst
 
 ``signoff.csv`` is generated: the sign-off command writes it in a run with
 ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), here run r08, and

@@ -37,7 +37,17 @@ did every step of the project's own:
    PASS  xcheck-netlist-bad           2 s
    15 passed, 0 failed
 
-The run wrote runs/signoff.csv. The ECO stage padded 11 cells, from -0.6
+The run wrote runs/signoff.csv. One fault of the steps showed afterwards:
+``check-floorplan-final`` depended on the ECO stage, so it ran the ECO a
+second time after the sign-off command. That pass read the command's fresh
+parasitics, found hold ends under its 5 ps margin, changed 13 cells and
+rewrote the final layout, so the floorplan check and the scan and reset
+simulations after it judged that changed layout, not the signed one. The
+hand-off before it was made from the signed layout. The check no longer
+runs the ECO (commit 8c36986), and the release run r09 rebuilds the signed
+layout from the same inputs; the cell counts by class below are r09's.
+
+The first ECO stage padded 11 cells, from -0.6
 ps to +5.2 ps of hold in its own timing. Global routing overflowed by 36
 tracks after its first route and 31 at the end of the stage, all at the
 south end of the template channel; the router ended with 0 violations. The
@@ -57,10 +67,10 @@ congestion at global route:
      - 11,926 of 11,926
    * - hold buffers, of them on scan paths
      - 6,232, 5,207
-     - 1,308, 8
+     - 1,295, 8
    * - hold buffers on register, macro and other paths
      - 858, 100, 67
-     - 726, 545, 29
+     - 725, 533, 29
    * - placed cells (taps and fill aside), cell area
      - 46,006, 7,521 um2
      - 41,449, 7,279 um2
