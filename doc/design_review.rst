@@ -97,7 +97,7 @@ First round
    * - B3
      - Template macros stacked beside the keep-out walled off the datapath.
      - medium
-     - The template macros form a mirrored pair along the north edge, east of x = 160 um and above y = 110 um.
+     - The template macros form a mirrored pair along the north edge, east of x = 160 um and above y = 110 um; since C4 the pair starts at x = 156.3 um, still east of the context macros and 22 um above the keep-out.
      - the floorplan check; the congestion map at the first global route
    * - B4
      - Macro clock skew and the hold buffers for 1,824 macro inputs were not budgeted.
