@@ -138,12 +138,13 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
 final: $(RESULTS)/6_final.gds
 
 # Repair of the last timing misses on the routed layout
-# Sign-off's parasitics are read where a run left them newer than the layout.
-SIGNOFF_PARASITICS := $(XLAT_ROOT)/build/signoff/full/parasitics $(XLAT_ROOT)/build/signoff/slack/parasitics
+# The sign-off command extracts the layout's parasitics first, and the repair times the layout with them.
+ECO_SIGNOFF := build/signoff/eco
 
 eco: $(RESULTS)/6_final.gds
 	$(call stage_start,eco)
-	$(call PNR_RUN,$(FLOW_SCRIPTS)/eco.tcl,6_eco) XLAT_SIGNOFF_PARASITICS='$(SIGNOFF_PARASITICS)'
+	cd $(XLAT_ROOT) && signoff run signoff/xlat.toml --only parasitics --out $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS)
+	$(call PNR_RUN,$(FLOW_SCRIPTS)/eco.tcl,6_eco) XLAT_ECO_PARASITICS=$(XLAT_ROOT)/$(ECO_SIGNOFF)/parasitics
 	if grep -q changed $(RESULTS)/6_eco.txt; then \
 		$(ORFS_CMD) do-gds && $(MAKE) --no-print-directory picture XLAT_STAGE=6_final; \
 	fi

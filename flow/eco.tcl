@@ -16,38 +16,24 @@ set_mode shift
 set_propagated_clock [all_clocks]
 set_mode func
 
-# Read sign-off's parasitics where they are newer than the layout, else extract
-# Sign-off names its corners SS and FF, the flow slow and fast.
-set layout_time [file mtime $results/6_final.def]
-set source ""
-foreach folder $::env(XLAT_SIGNOFF_PARASITICS) {
-    set fresh 1
-    foreach file [list $folder/SS.spef $folder/FF.spef] {
-        if {![file exists $file] || [file mtime $file] < $layout_time} {
-            set fresh 0
-        }
-    }
-    if {$fresh} {
-        set source $folder
-        break
+# Read the sign-off command's parasitics of this layout
+# The router's own extraction read hold at the macros' inputs about 3 ps better than sign-off (r07, r08), so the
+# repair works from sign-off's. Its corners are named SS and FF, the flow's slow and fast.
+set source $::env(XLAT_ECO_PARASITICS)
+foreach file {SS.spef FF.spef} {
+    if {![file exists $source/$file] || [file mtime $source/$file] < [file mtime $results/6_final.def]} {
+        error "eco: $source/$file is missing or older than the layout"
     }
 }
-if {$source ne ""} {
-    foreach {scene file} {slow SS fast FF shift_slow SS shift_fast FF} {
-        read_spef -corner $scene $source/$file.spef
-    }
-    puts "eco: parasitics of sign-off from $source"
-} else {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $results/6_eco_in.spef
-    read_spef $results/6_eco_in.spef
-    puts "eco: parasitics extracted, since sign-off has none newer than the layout"
+foreach {scene file} {slow SS fast FF shift_slow SS shift_fast FF} {
+    read_spef -corner $scene $source/$file.spef
 }
+puts "eco: parasitics of sign-off from $source"
 
 # Count what fails, hold by the repair's own margin
-# The router's extraction read hold at a context macro's input 3.7 ps better than sign-off did (r07), so an end
-# under the margin counts as a miss here, even where this timer passes it.
-set ::hold_margin 5.0
+# With sign-off's parasitics this timer reads hold as sign-off does, and the margin covers the new cells' wires,
+# which are estimated until they are routed.
+set ::hold_margin 6.0
 proc failures {} {
     set setup [sta::worst_slack_cmd max]
     set hold [sta::worst_slack_cmd min]
@@ -62,9 +48,27 @@ foreach scene {slow fast shift_slow shift_fast} {
     report_checks -path_delay min_max -scenes $scene -format end -group_path_count 1
 }
 
+# Find the crossings' slow edges
+# The 1 ns bound of the crossings is the shift mode's worst setup, and their capture registers are scan flops,
+# whose setup time grows with the edge at D (54 ps behind a 109 ps edge, r09). Each driver of an edge slower
+# than the limit at a capture register is sized up below.
+set crossing_slew 50.0
+set slow_edges [dict create]
+foreach {from to} {pclk clk clk pclk} {
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+            -group_path_count 1000 -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        if {[get_property $end slew_max] > $crossing_slew} {
+            set driver [get_pins -of_objects [get_nets -of_objects $end] -filter "direction == output"]
+            dict set slow_edges [get_full_name $end] [list $end [get_property $driver instance]]
+        }
+    }
+}
+puts "eco: [dict size $slow_edges] crossing ends with an edge slower than $crossing_slew ps"
+
 # Leave the layout as it is when nothing fails
 set done [open $results/6_eco.txt w]
-if {![failures]} {
+if {![failures] && ![dict size $slow_edges]} {
     puts $done kept
     close $done
     puts "eco: nothing fails, the layout is kept"
@@ -80,12 +84,50 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
 }
 
-# Repair slew, setup and hold
-# Only ends under the margin are padded; the flow's margin of 8 ps would pad hundreds of ends that sign-off
-# passes.
+# Open the routing for changes
 source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
+
+# Size up the crossings' slow drivers
+# Each takes the smallest equivalent data cell of its own threshold voltage that brings the edge under the
+# limit, or the strongest where none does. The flow's barred cells stay out.
+sta::make_equiv_cells [get_libs *]
+proc allowed {name} {
+    foreach pattern [concat $::env(DONT_USE_CELLS) CK*] {
+        if {[string match $pattern $name]} {
+            return 0
+        }
+    }
+    return 1
+}
+dict for {name entry} $slow_edges {
+    lassign $entry end driver
+    set master [get_property $driver ref_name]
+    set flavour [regsub {^.*_} $master {}]
+    set current [lindex [get_lib_cells */$master] 0]
+    set sizes {}
+    foreach cell [sta::find_equiv_cells $current] {
+        set area [get_property $cell area]
+        if {[string match *_$flavour [get_name $cell]] && [allowed [get_name $cell]] \
+                && $area > [get_property $current area]} {
+            lappend sizes [list $area [get_name $cell]]
+        }
+    }
+    set before_slew [get_property $end slew_max]
+    foreach size [lsort -real -index 0 $sizes] {
+        replace_cell $driver [lindex $size 1]
+        if {[get_property $end slew_max] <= $crossing_slew} {
+            break
+        }
+    }
+    puts [format "eco: %s from %s to %s, edge at %s from %.1f to %.1f ps" [get_full_name $driver] $master \
+        [get_property $driver ref_name] $name $before_slew [get_property $end slew_max]]
+}
+
+# Repair slew, setup and hold
+# Only ends under the margin are padded; the flow's margin of 8 ps would pad hundreds of ends that sign-off
+# passes.
 repair_design
 repair_timing -setup -setup_margin 0 -skip_cell_moves
 repair_timing -hold -hold_margin $::hold_margin -hold_missed_only -skip_cell_moves
