@@ -139,16 +139,27 @@ final: $(RESULTS)/6_final.gds
 
 # Repair of the last timing misses on the routed layout
 # The sign-off command extracts the layout's parasitics first, and the repair times the layout with them.
+# The ECO rewrites the final files in place, so it follows the final stage's stamp rather than their dates,
+# and starts each time from the routed layout as the final stage left it.
 ECO_SIGNOFF := build/signoff/eco
+ECO_FILES := odb def v spef gds
+$(eval $(call input_stamp,eco,$(STAMPS)/final.sha,$(FLOW_SCRIPTS)/eco.tcl $(XLAT_ROOT)/signoff/xlat.toml,eco))
 
-eco: $(RESULTS)/6_final.gds
+$(RESULTS)/6_eco.txt: $(STAMPS)/eco.sha | $(RESULTS)/6_final.gds
 	$(call stage_start,eco)
+	rm -f $@
+	for type in $(ECO_FILES); do \
+		[ -f $(RESULTS)/6_routed.$$type ] || cp $(RESULTS)/6_final.$$type $(RESULTS)/6_routed.$$type || exit 1; \
+		cp $(RESULTS)/6_routed.$$type $(RESULTS)/6_final.$$type || exit 1; \
+	done
 	cd $(XLAT_ROOT) && signoff run signoff/xlat.toml --only parasitics --out $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS)
 	$(call PNR_RUN,$(FLOW_SCRIPTS)/eco.tcl,6_eco) XLAT_ECO_PARASITICS=$(XLAT_ROOT)/$(ECO_SIGNOFF)/parasitics
-	if grep -q changed $(RESULTS)/6_eco.txt; then \
-		$(ORFS_CMD) do-gds && $(MAKE) --no-print-directory picture XLAT_STAGE=6_final; \
+	if grep -q changed $@; then \
+		$(ORFS_CMD) do-gds && $(MAKE) --no-print-directory picture XLAT_STAGE=6_final || { rm -f $@; exit 1; }; \
 	fi
 	$(call stage_end,eco)
+
+eco: $(RESULTS)/6_eco.txt
 
 # Views for the top level
 include $(XLAT_ROOT)/handoff.mk
