@@ -189,7 +189,8 @@ Closure round
 -------------
 
 These cases were found on the layout of run r05 and its records, after the
-RTL freeze. The runs that decided each fix are in runs/.
+RTL freeze, and C6 on the layout of run r08. The runs that decided each
+fix are in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -225,6 +226,11 @@ RTL freeze. The runs that decided each fix are in runs/.
      - low
      - The stock repair is skipped, and the global-route hook repairs only the ends under 6 ps.
      - sign-off's slack check, run r06
+   * - C6
+     - Two slack figures fell against r05 (run r08). The ECO judged hold with the router's extraction, which read the context macros' write-data ends about 3 ps better than sign-off, so hold at FF was +2.1 ps against +5.1 ps. Full scan made the APB address crossing's capture registers scan flops, whose setup grew behind the slow edge of a small inverter, so shift setup was +762.9 ps against +781.9 ps.
+     - low
+     - The ECO repairs from the sign-off command's own parasitics of the final layout and pads hold ends under 6 ps. Each driver of an edge slower than 50 ps at a crossing's capture register takes a stronger cell of the same kind.
+     - sign-off's slack check, runs r10 and r11
 
 Surviving mutants
 -----------------

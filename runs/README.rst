@@ -123,7 +123,27 @@ router's markers after detailed routing.
      - 7,279
      - 41,449
      - r09_release.rst
+   * - r10, ECO on sign-off's parasitics
+     - ECO on r09's layout, sign-off's slack check only; a closing run stopped after its second ECO
+     - +81.8
+     - 0
+     - +6.5
+     - 36
+     - 0
+     - not counted
+     - not counted (r09's 41,449 and 27 cells changed)
+     - r10_eco_parasitics.rst
+   * - r11
+     - make signoff with ``--record``: SIGNOFF PASS with the lock, every own check passes
+     - +81.8
+     - 0
+     - +6.5
+     - 36
+     - 0
+     - 7,280
+     - 41,465
+     - r11_closing_run.rst
 
 ``signoff.csv`` is generated: the sign-off command writes it in a run with
-``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), here run r08, and
+``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), here run r11, and
 later runs are held to its figures.

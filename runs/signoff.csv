@@ -3,16 +3,16 @@ xlat,bench_ingress_gbps,256
 xlat,bench_latency_cycles,14
 xlat,bench_traffic_end_ns,11610.5
 xlat,bench_traffic_start_ns,6970.5
-xlat,cell_area_um2,7278.93
+xlat,cell_area_um2,7280.28
 xlat,core_area_um2,35943.8
 xlat,die_area_um2,37632.7
 xlat,excepted_endpoints,328
 xlat,exceptions,24
-xlat,hold_slack_ns,0.002119
+xlat,hold_slack_ns,0.006532
 xlat,max_delays_ns,1
 xlat,period_ns,1
-xlat,power_mw,94.6896
+xlat,power_mw,94.6895
 xlat,setup_slack_ns,0.081796
 xlat,synth_cells,36130
 xlat,timed_endpoints,51020
-xlat,wire_length_um,531782
+xlat,wire_length_um,531784
