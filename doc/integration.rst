@@ -11,8 +11,8 @@ surroundings and what it delivers. Port behaviour is specified in the
 interface document (Fluteon-XLAT interface), and the design behind it in the
 plan (Fluteon-XLAT plan).
 
-Figures carry the run that made them. Run r08 is the closing sign-off of
-the layout of commit 91f84d0, and its verdict is SIGNOFF PASS. Figures that
+Figures carry the run that made them. Run r11 is the closing sign-off of
+the layout of commit 326c001, and its verdict is SIGNOFF PASS. Figures that
 rest on the macros' typical-only timing view or on their assumed power are
 estimates.
 
@@ -73,16 +73,16 @@ measured from it with the block in R0. The abstract has ``CLASS BLOCK`` and no
      - Run
    * - die
      - 235.44 x 159.84 um (37,633 um\ :sup:`2`)
-     - r08
+     - r11
    * - core
      - 231.12 x 155.52 um
-     - r08
+     - r11
    * - placed cells, taps and fill excluded
-     - 41,449, with 7,279 um\ :sup:`2` of cell area
-     - r08
+     - 41,465, with 7,280 um\ :sup:`2` of cell area
+     - r11
    * - macros
      - 14, with 11,167 um\ :sup:`2`
-     - r08
+     - r11
 
 Orientation and the bump array
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -169,7 +169,7 @@ lower end of the edge. Adjacent pins are 0.48 or 0.432 um apart (once 0.528
 um on the south edge). The full list, with the centre of each pin, is
 ``xlat_pins.txt``.
 
-.. list-table:: Pins by edge (run r08 layout)
+.. list-table:: Pins by edge (run r11 layout)
    :header-rows: 1
 
    * - Edge
@@ -223,14 +223,14 @@ the same in both modes.
      - 253.4 ps
      - 185.0 ps
      - 146.2 ps
-     - r08
+     - r11
    * - ``pclk``
      - 10 ns
      - 10 ns
      - 113.1 ps
      - 81.1 ps
      - 62.5 ps
-     - r08
+     - r11
 
 .. list-table:: Tree quality
    :header-rows: 1
@@ -240,16 +240,16 @@ the same in both modes.
      - Run
    * - skew at the registers
      - 64 ps
-     - r08
+     - r11
    * - largest offset from the mean at the ``clk`` port registers, SS
      - 29.7 ps of 50 allowed (629 registers)
-     - r08
+     - r11
    * - largest offset from the mean at the ``pclk`` port registers, SS
      - 1.5 ps (81 registers)
-     - r08
+     - r11
    * - clock slew at the registers, TT
      - 33 ps of 60 allowed
-     - r08
+     - r11
 
 The two clocks are asynchronous. The block bounds its own crossings (1 ns of
 maximum delay and no hold relation), so you need no constraint between them.
@@ -358,24 +358,24 @@ domain. Sign-off holds the scan ports, and every port in shift mode, to 0 to
      - +81.8 ps
      - +214.5 ps
      - +273.6 ps
-     - +17.6 ps
-     - +18.3 ps
-     - +2.1 ps
-     - r08 (estimate where a path meets a macro)
+     - +29.0 ps
+     - +19.0 ps
+     - +6.5 ps
+     - r11 (estimate where a path meets a macro)
    * - shift
-     - +762.9 ps
-     - +844.5 ps
-     - +889.2 ps
-     - +17.6 ps
+     - +785.7 ps
+     - +857.1 ps
+     - +895.2 ps
+     - +25.2 ps
      - +14.3 ps
-     - +2.1 ps
-     - r08 (estimate where a path meets a macro)
+     - +6.5 ps
+     - r11 (estimate where a path meets a macro)
 
 In both modes the worst hold path at FF ends on a write-data pin of a
 context macro. The router's own timing of the same layout, in
 ``timing/summary.txt``, lies within 6.5 ps of these figures in either mode.
-It reads every hold slack up to 3.2 ps higher than the table, so take hold
-from the table.
+It reads hold up to 3.3 ps higher than the table, so take hold from the
+table.
 
 Timing views
 ------------
@@ -411,15 +411,15 @@ the view merges rise and fall.
    * - SS
      - 5.24 ps
      - 0.92 ps
-     - r08 layout
+     - r11 layout
    * - TT
      - 3.76 ps
      - 0.49 ps
-     - r08 layout
+     - r11 layout
    * - FF
-     - 2.90 ps
+     - 2.89 ps
      - 0.34 ps
-     - r08 layout
+     - r11 layout
 
 .. list-table:: Ports that the check does not compare
    :header-rows: 1
@@ -498,7 +498,7 @@ In shift, both clocks run at 100 MHz. The lengths below come from the chain
 list ``build/flow/scan_chains_cts.txt``, which flow/scan_reorder.tcl writes
 after the clock tree is built.
 
-.. list-table:: Chains (run r08 layout)
+.. list-table:: Chains (run r11 layout)
    :header-rows: 1
 
    * - Chain
@@ -548,25 +548,25 @@ power is left out.
      - Run
    * - total
      - 94.7 mW (estimate)
-     - r08
+     - r11
    * - macros
      - 80.8 mW (estimate)
-     - r08
+     - r11
    * - clock network
      - 2.4 mW
-     - r08
+     - r11
    * - sequential cells
      - 6.1 mW
-     - r08
+     - r11
    * - combinational cells
      - 5.3 mW
-     - r08
+     - r11
    * - leakage, part of the total
      - 1.8 mW
-     - r08
+     - r11
    * - energy over the window
      - 439.4 nJ (estimate)
-     - r08
+     - r11
 
 The specification counts 30 mW for the macros, as below. Sign-off adds that
 figure to each macro's own Liberty power, so it counts 80.8 mW, and the total
@@ -612,7 +612,7 @@ Power grid and bumps
 
 The grid is built by flow/pdn.tcl. Both nets share every layer, and each
 layer's straps of one net alternate with those of the other. The figures
-below are read from the routed layout of run r08, with each position the
+below are read from the routed layout of run r11, with each position the
 centre line of a strap.
 
 .. list-table:: Straps
@@ -687,7 +687,7 @@ net, each crossing three M8 straps of the same net inside the footprint, so
 nine V8 arrays join them there. A strap that only grazes the footprint's edge
 is not counted.
 
-.. list-table:: Bump sites (run r08 layout)
+.. list-table:: Bump sites (run r11 layout)
    :header-rows: 1
 
    * - Site (um)
@@ -806,12 +806,12 @@ assumed power and is an estimate.
      - 14.6 mV, 2.09%
      - 2.61%
      - 3%
-     - r08 (estimate)
+     - r11 (estimate)
    * - VSS
      - 11.3 mV, 1.62%
      - 2.03%
      - 3%
-     - r08 (estimate)
+     - r11 (estimate)
 
 .. list-table:: Worst instances at the workload (taps, fill and row-end cells left out)
    :header-rows: 1
@@ -825,32 +825,32 @@ assumed power and is an estimate.
      - ``u_payload_fifo.g_lane[2].u_ram.u_ram``
      - (72.06, 16.08)
      - 14.63 mV
-     - r08 (estimate)
+     - r11 (estimate)
    * - VDD
      - ``u_payload_fifo.g_lane[1].u_ram.u_ram``
      - (60.70, 16.08)
      - 13.98 mV
-     - r08 (estimate)
+     - r11 (estimate)
    * - VDD
      - ``u_payload_fifo.g_lane[3].u_ram.u_ram``
      - (88.42, 16.08)
      - 12.84 mV
-     - r08 (estimate)
+     - r11 (estimate)
    * - VSS
      - ``u_lookup.tag_ways[0].u_tag_ram.u_ram``
      - (7.63, 135.50)
      - 11.35 mV
-     - r08 (estimate)
+     - r11 (estimate)
    * - VSS
      - ``u_payload_fifo.g_lane[0].u_ram.u_ram``
      - (44.34, 16.08)
      - 11.18 mV
-     - r08 (estimate)
+     - r11 (estimate)
    * - VSS
      - ``u_lookup_tag_ways_0_u_tag_ram_u_ram_clk_clock_buffer``
      - (15.39, 156.06)
      - 11.03 mV
-     - r08 (estimate)
+     - r11 (estimate)
 
 The payload FIFO's register files on the south edge lie about 50 um from
 their nearest VDD bumps, so they set the VDD drop. The voltage of every pin is in ``signoff/ir/VDD.voltage.csv`` and

@@ -411,15 +411,15 @@ Size
 The requirements plan about 50,000 cells as placed, and the plan counted
 about 12,000 of them as hold buffers for the macro inputs and scan shift.
 The block as built is smaller. Synthesis gives 36,130 cells (11,926
-registers), and the final layout of runs r08 and r09 holds 41,449 placed
-cells, plus 5,186 taps and the fill. The stage report of run r09 sorts
-them as follows.
+registers), and the final layout of run r11 holds 41,465 placed cells,
+plus 5,186 taps and the fill. The stage report of that layout, after its
+ECO, sorts them as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Cells (run r09)
+     - Cells (run r11)
    * - registers, every one a scan flop
      - 11,926
    * - clock gates
@@ -428,8 +428,8 @@ them as follows.
      - 24,376
    * - clock tree, macro clock buffers included
      - 593
-   * - hold buffers (8 on scan paths, 725 on register data, 533 on macro inputs, 29 on mixed paths)
-     - 1,295
+   * - hold buffers (9 on scan paths, 726 on register data, 547 on macro inputs, 29 on mixed paths)
+     - 1,311
    * - repair buffers of placement and routing
      - 1,934
    * - port buffers

@@ -134,7 +134,7 @@ router's markers after detailed routing.
      - not counted (r09's 41,449 and 27 cells changed)
      - r10_eco_parasitics.rst
    * - r11
-     - make signoff with ``--record``: SIGNOFF PASS with the lock, every own check passes
+     - make signoff with ``--record``: SIGNOFF PASS with the lock, every own check passes; then release 1.1 with ``--release``
      - +81.8
      - 0
      - +6.5

@@ -36,7 +36,19 @@ checks, and so did every step of the project's own:
    PASS  xcheck-netlist-bad           3 s
    15 passed, 0 failed
 
-The run wrote runs/signoff.csv. The ECO stage ran once, before the sign-off
+The run wrote runs/signoff.csv, which commit 594877a holds. The clone was
+then moved on to that commit, which changes only documents, run records
+and that file, and ``signoff run signoff/xlat.toml --release`` ran on the same
+build with the release bars. It passed, and its report gives the verdict
+PASS with ``release`` set, so commit 594877a is release 1.1:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS xlat: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+ The ECO stage ran once, before the sign-off
 command, and every later step judged the layout that the command passed.
 It read hold with the command's own parasitics and resized eleven
 inverters into the APB crossing's capture registers:
