@@ -1,6 +1,11 @@
 # Hand-off views of xlat for the top level
 
-HANDOFF := $(XLAT_BUILD)/handoff
+# The layout is a flow variant's final files (base is the released flow, monitor the M8 opening), and the
+# drop and power reports come from the sign-off folder of the same layout.
+HANDOFF_VARIANT ?= base
+HANDOFF_RESULTS := $(XLAT_BUILD)/results/asap7/xlat/$(HANDOFF_VARIANT)
+HANDOFF_SUFFIX := $(if $(filter base,$(HANDOFF_VARIANT)),,_$(HANDOFF_VARIANT))
+HANDOFF := $(XLAT_BUILD)/handoff$(HANDOFF_SUFFIX)
 VIEW_SDC := $(XLAT_BUILD)/objects/xlat_views.sdc
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -10,29 +15,30 @@ SIGNOFF_HANDOFF_FILES := report.json ir/VDD.log ir/VSS.log ir/VDD.voltage.csv ir
 
 .PHONY: handoff check-handoff check-handoff-bad
 
-handoff: $(RESULTS)/6_final.gds
+handoff: $(HANDOFF_RESULTS)/6_final.gds
 	$(call stage_start,handoff)
 	@for file in $(SIGNOFF_HANDOFF_FILES); do \
 		[ -s $(SIGNOFF_DIR)/$$file ] || { echo "handoff: $(SIGNOFF_DIR)/$$file is missing, run sign-off first"; exit 1; }; \
 	done
-	@layout=$$(sha256sum $(RESULTS)/6_final.def | cut -d' ' -f1); \
+	@layout=$$(sha256sum $(HANDOFF_RESULTS)/6_final.def | cut -d' ' -f1); \
 	grep -q "\"$$layout\"" $(SIGNOFF_DIR)/report.json \
-		|| { echo "handoff: $(SIGNOFF_DIR)/report.json was made on another layout than $(RESULTS)/6_final.def"; exit 1; }
+		|| { echo "handoff: $(SIGNOFF_DIR)/report.json was made on another layout than $(HANDOFF_RESULTS)/6_final.def"; exit 1; }
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/signoff/ir $(HANDOFF)/signoff/power $(dir $(VIEW_SDC))
 
 	sed '/^[[:space:]]*set_driving_cell/d' $(FUNC_SDC) > $(VIEW_SDC)
 	for corner in $(HANDOFF_CORNERS); do \
 		$(call PNR_RUN,$(FLOW_SCRIPTS)/handoff.tcl,handoff_$$corner) XLAT_CORNER=$$corner XLAT_HANDOFF=$(HANDOFF) \
-			XLAT_VIEW_SDC=$(VIEW_SDC) || exit 1; \
+			XLAT_VIEW_SDC=$(VIEW_SDC) FLOW_VARIANT=$(HANDOFF_VARIANT) || exit 1; \
 	done
 
-	$(call PNR_RUN,$(FLOW_SCRIPTS)/handoff_layout.tcl,handoff_layout) XLAT_HANDOFF=$(HANDOFF)
+	$(call PNR_RUN,$(FLOW_SCRIPTS)/handoff_layout.tcl,handoff_layout) XLAT_HANDOFF=$(HANDOFF) FLOW_VARIANT=$(HANDOFF_VARIANT)
 
 	for mode in $(HANDOFF_MODES); do \
 		for corner in $(HANDOFF_CORNERS); do \
 			$(call PNR_RUN,$(FLOW_SCRIPTS)/handoff_timing.tcl,handoff_$${mode}_$$corner) XLAT_CORNER=$$corner \
-				XLAT_MODE=$$mode XLAT_MODE_SDC=$(XLAT_ROOT)/constraints/xlat_$$mode.sdc XLAT_HANDOFF=$(HANDOFF) || exit 1; \
+				XLAT_MODE=$$mode XLAT_MODE_SDC=$(XLAT_ROOT)/constraints/xlat_$$mode.sdc XLAT_HANDOFF=$(HANDOFF) \
+				FLOW_VARIANT=$(HANDOFF_VARIANT) || exit 1; \
 		done; \
 	done
 	{ echo "# Worst slack of xlat in ps by mode and corner, listed by handoff.mk from the sessions of flow/handoff_timing.tcl"; \
@@ -43,8 +49,8 @@ handoff: $(RESULTS)/6_final.gds
 	rm -f $(HANDOFF)/timing/*.slack
 	cat $(HANDOFF)/timing/summary.txt
 
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/xlat.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/xlat.v
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/xlat.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/xlat.v
 	for file in $(SIGNOFF_HANDOFF_FILES); do cp $(SIGNOFF_DIR)/$$file $(HANDOFF)/signoff/$$file || exit 1; done
 
 	@commit=$$(git -C $(XLAT_ROOT) rev-parse HEAD) || { echo "handoff: no commit to name in the manifest"; exit 1; }; \
@@ -68,7 +74,7 @@ handoff: $(RESULTS)/6_final.gds
 # timing view as one cell. A port passes when the view gives no more than 2 ps above its flat slack, which
 # would hide a miss at the top, and no more than 6 ps below it. The view merges rise and fall through gates
 # that are not unate, and read s_axis_tlast's setup 5.2 ps low at the slow corner (r07).
-HANDOFF_CHECK := $(XLAT_ROOT)/build/handoff_check
+HANDOFF_CHECK := $(XLAT_ROOT)/build/handoff_check$(HANDOFF_SUFFIX)
 HANDOFF_UNTIMED := $(XLAT_ROOT)/scripts/check_handoff.untimed
 HANDOFF_OPTIMISTIC := 2
 HANDOFF_PESSIMISTIC := 6
