@@ -164,6 +164,9 @@ eco: $(RESULTS)/6_eco.txt
 # Views for the top level
 include $(XLAT_ROOT)/handoff.mk
 
+# Metal-only ECO of the released layout
+include $(XLAT_ROOT)/eco/monitor.mk
+
 # Own checks beside sign-off
 SIGNOFF_REPORT ?= $(XLAT_ROOT)/build/signoff/full/report.json
 
@@ -197,7 +200,8 @@ clean:
 	rm -rf $(XLAT_BUILD)/results $(XLAT_BUILD)/logs $(XLAT_BUILD)/reports $(XLAT_BUILD)/objects \
 		$(XLAT_BUILD)/stamps $(XLAT_BUILD)/synth $(XLAT_BUILD)/power_sources.toml \
 		$(XLAT_BUILD)/scan_chains.txt $(XLAT_BUILD)/scan_chains_cts.txt $(XLAT_BUILD)/handoff $(XLAT_BUILD)/cases \
-		$(XLAT_ROOT)/build/handoff_check
+		$(XLAT_ROOT)/build/handoff_check $(XLAT_BUILD)/handoff_monitor $(XLAT_ROOT)/build/handoff_check_monitor \
+		$(XLAT_ROOT)/build/monitor_check
 
 # Testbench, continuous-integration and check targets
 include $(XLAT_ROOT)/tools/sim.mk
