@@ -184,11 +184,14 @@ xcheck-netlist-bad:
 	$(call expect_fail,xcheck-netlist-bad list,$(XCHECK_NETLIST_BUILD)/bad_list.log,'XCHECK FAIL: 2 entries' 'apb_pready\[0\] was never unknown' 'm_axis_tdata\[0\] is no bit')
 
 # Whole sign-off
-# Every step runs, and the target fails at the end if any failed. SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
+# Every step runs, and the target fails at the end if any failed. The released layout is signed off first, then
+# the M8 opening for the monitor with its own configuration. SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_OPTIONS ?=
 SIGNOFF_STEPS := eco signoff-run handoff check-handoff check-handoff-bad check-slvt check-drop check-floorplan-final \
-	scan-sim xcheck xcheck-netlist test-signoff-checks scan-sim-bad xcheck-bad xcheck-netlist-bad
+	scan-sim xcheck xcheck-netlist test-signoff-checks scan-sim-bad xcheck-bad xcheck-netlist-bad \
+	monitor signoff-run-monitor check-drop-monitor check-floorplan-monitor compare-drop-monitor handoff-monitor \
+	check-handoff-monitor check-monitor-window check-monitor-window-bad
 SIGNOFF_LOGS := $(SIGNOFF_SIM_ROOT)/build/signoff-steps
 
 .PHONY: signoff signoff-run check-floorplan-final
