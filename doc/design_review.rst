@@ -232,6 +232,54 @@ fix are in runs/.
      - The ECO repairs from the sign-off command's own parasitics of the final layout and pads hold ends under 6 ps. Each driver of an edge slower than 50 ps at a crossing's capture register takes a stronger cell of the same kind.
      - sign-off's slack check, runs r10 and r11
 
+Monitor opening
+---------------
+
+These cases were found on release 1.1 when the top level asked for a way
+from the process monitor's bump down to the monitor. The change was planned
+as a metal-only ECO and reviewed before its first script. M1 is the case
+that the top level raised, and E1 to E5 are the review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The monitor's supply cannot pass from the bump at (175, 75) um to the monitor. M9 is open over the bump's footprint and M1 to M7 over the keep-out, but eight 2 um M8 straps with 1 um gaps run across the keep-out, and the abstract closes M8 there, gaps included.
+     - high
+     - A metal-only ECO on the released layout (eco/monitor_window.tcl) cuts the VDD strap at y = 73.5 um and the VSS strap at y = 76.5 um from x = 165 to 185 um, which leaves M8 open from (165, 71.5) to (185, 78.5) um. The abstract of the cut layout shows the same hole.
+     - the opening check (``check-monitor-window``, and ``check-monitor-window-bad`` on the released layout), sign-off's frozen check, run r12
+   * - E1
+     - The plan widened or added M8 if VDD passed its limit, but the straps are already at the layer's widest (2 um) with the least wide-metal spacing (1 um), and VDD had 2.2 mV left at the workload.
+     - high
+     - The cut takes only the two straps nearest the bump's centre across the footprint's width, and no metal-only fallback is claimed. The drop of the planned cut is analysed before the hand-off is written.
+     - sign-off's drop check on the cut layout against release 1.1's, runs r12 and r13
+   * - E2
+     - An opening over the whole keep-out needed changes to M9 and V8, since the VDD M9 strap at x = 187.5 um and the M9 strap ends round the footprint lie inside the keep-out, so a check that only M8 changed would fail.
+     - medium
+     - The cut stays inside the footprint's width, where no M9 lies.
+     - sign-off's frozen check with M8 as the only changed layer, runs r12 and r13
+   * - E3
+     - The M8 straps that graze the footprint (y = 64.5 and 85.5 um) carry the V8 arrays at the M9 strap ends.
+     - medium
+     - Only straps that lie wholly inside the footprint's height can be cut. The script stops if a V7 or V8 lies on the metal to be removed, and if a remaining segment meets no V8 of its net.
+     - the ECO script's own stops, sign-off's frozen and grid checks, runs r12 and r13
+   * - E4
+     - The kit has no end rule on M8, so a cut at the layer's spacing left the top's pad 0.04 um from a strap end.
+     - medium
+     - The clear area is stated with 1.0 um of wide-metal spacing plus 0.135 um for placement snap, from strap sides and cut ends alike, and the check measures the block's metal from it.
+     - ``check-monitor-window-bad``, which must fail on the released layout and on a cut 0.9 um short at each end
+   * - E5
+     - The hand-off could not carry the ECO with the released flow unedited, because ``make handoff`` read only the released final files and one sign-off folder, and ``make eco`` restores those files from the routed copy.
+     - medium
+     - The ECO writes its own database, DEF, GDS, sign-off folder and hand-off folder. The hand-off targets take the layout (a flow variant) and the sign-off folder as parameters.
+     - ``handoff-monitor`` and ``check-handoff-monitor`` in ``make signoff``, the checksums of the released DEF and GDS in ``check-monitor-window``, run r13
+
 Surviving mutants
 -----------------
 

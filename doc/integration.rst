@@ -22,7 +22,13 @@ Hand-off
 ``make handoff`` writes the views into ``build/flow/handoff``, after the
 sign-off command has run on the same layout. It copies sign-off's drop and
 power reports, and it stops when they are missing or were made on another
-layout. ``make check-handoff`` reads the views back.
+layout. ``make check-handoff`` reads the views back. The targets take the
+layout (``HANDOFF_VARIANT``, a flow variant) and the sign-off folder
+(``SIGNOFF_DIR``) as parameters. ``make handoff-monitor`` and ``make
+check-handoff-monitor`` do the same for the layout with the M8 opening over
+the monitor's bump, into ``build/flow/handoff_monitor`` with the reports of
+``build/signoff/monitor``. Both hand-offs hold the same files, and they
+differ only in the M8 shapes of the GDS and the abstract.
 
 .. list-table::
    :header-rows: 1
@@ -126,8 +132,8 @@ corner, with VDD where *m* + *n* is even, as for the block.
 With its lower-left corner on the chip's 50 um grid, only R0 keeps the block
 as it was analysed. The other three orientations keep it only with the
 offsets in the table. Snapping them to your placement grid moves the
-footprints by less than 0.05 um, against at least 1 um of clearance
-round the monitor's footprint. In the wrong phase, VDD and VSS bumps swap
+footprints by up to half a grid step. The clear areas at the monitor's
+site below allow 0.135 um for that, half the block's row height of 0.27 um. In the wrong phase, VDD and VSS bumps swap
 sites. Each bump still lands on three straps of its own net, but the feeds
 differ from the analysed ones, and the drop figures below do not hold.
 
@@ -137,6 +143,12 @@ Process-monitor keep-out
 The process monitor is yours to place. The block keeps the area from (162.5,
 62.5) to (187.5, 87.5) um for it, and its bump at (175, 75), a VDD site by
 the parity rule, feeds the monitor and nothing of the block.
+
+The layout of release 1.2 is release 1.1's with one metal-only change
+(eco/monitor_window.tcl). The two M8 straps nearest the bump's centre are
+cut across the footprint's width, so that the monitor's supply can pass
+from the bump down to the monitor. Nothing else differs, which sign-off's
+frozen check holds.
 
 .. list-table:: What the block leaves at the monitor's site
    :header-rows: 1
@@ -148,18 +160,71 @@ the parity rule, feeds the monitor and nothing of the block.
      - nothing in the keep-out: no cells, no signal wires and no supply straps
      - no obstruction in the keep-out
    * - M8
-     - VDD straps at y = 67.5, 73.5, 79.5 and 85.5 um and VSS straps at y = 64.5, 70.5, 76.5 and 82.5 um run across the keep-out, 2 um wide with 1 um gaps
-     - closed over the keep-out, the gaps included
+     - VDD straps at y = 67.5, 79.5 and 85.5 um and VSS straps at y = 64.5, 70.5 and 82.5 um run across the keep-out, 2 um wide with 1 um gaps. The VDD strap at y = 73.5 um and the VSS strap at y = 76.5 um stop at x = 165 um and go on from x = 185 um, which leaves M8 open from (165, 71.5) to (185, 78.5) um.
+     - closed over the keep-out but for the same hole
    * - M9
      - nothing over the bump's footprint from (165, 65) to (185, 85) um. The VDD straps at x = 163.5 to 181.5 um stop at y = 62.5 um and go on from y = 86.0 um, and the VSS straps at x = 166.5 to 184.5 um stop at y = 64.0 um and go on from y = 87.5 um.
      - open over the footprint
 
 The floorplan obstructs the keep-out on M1 to M7, and the grid the footprint
-on M9, to keep the block's own router out. The hand-off drops these obstructions from
-the abstract, and the read-back check fails if any is back. Note that the
-block's M8 straps cross the keep-out, so a connection from the monitor's bump
-down to the monitor has to pass between them, and the abstract shows no way
-through. This is not settled by this hand-off.
+on M9, to keep the block's own router out. The hand-off drops these
+obstructions from the abstract, and the read-back check fails if any is
+back.
+
+Bring the monitor's supply down from the bump through your own M9 and M8
+inside the clear areas below, and from there through the keep-out, where M7
+and everything under it is yours. Each clear area keeps 1.135 um from the
+block's metal on its layer, at the sides of the straps and at the cut ends
+alike. That is the kit's 1.0 um spacing of wide metal, which you must keep
+from the block's M8 and M9, and 0.135 um for placement snap. On M9 the
+clear area is the footprint less 0.135 um at its north and south edges,
+where the block's strap ends lie 1.0 um outside it. Place your V8 inside
+both areas.
+
+.. list-table:: Clear areas for the monitor's supply, relative to the lower-left corner of the placed outline, and in chip coordinates at the offsets of the placement table
+   :header-rows: 1
+
+   * - Orientation
+     - M8, relative
+     - M9, relative
+     - M8, chip
+     - M9, chip
+   * - R0
+     - (166.135, 72.635) to (183.865, 77.365) um
+     - (165.000, 65.135) to (185.000, 84.865) um
+     - (50 a + 166.135, 50 b + 72.635) to (50 a + 183.865, 50 b + 77.365) um
+     - (50 a + 165.000, 50 b + 65.135) to (50 a + 185.000, 50 b + 84.865) um
+   * - MX
+     - (166.135, 82.475) to (183.865, 87.205) um
+     - (165.000, 74.975) to (185.000, 94.705) um
+     - (50 a + 166.135, 50 b + 122.635) to (50 a + 183.865, 50 b + 127.365) um
+     - (50 a + 165.000, 50 b + 115.135) to (50 a + 185.000, 50 b + 134.865) um
+   * - MY
+     - (51.575, 72.635) to (69.305, 77.365) um
+     - (50.440, 65.135) to (70.440, 84.865) um
+     - (50 a + 66.135, 50 b + 72.635) to (50 a + 83.865, 50 b + 77.365) um
+     - (50 a + 65.000, 50 b + 65.135) to (50 a + 85.000, 50 b + 84.865) um
+   * - R180
+     - (51.575, 82.475) to (69.305, 87.205) um
+     - (50.440, 74.975) to (70.440, 94.705) um
+     - (50 a + 66.135, 50 b + 122.635) to (50 a + 83.865, 50 b + 127.365) um
+     - (50 a + 65.000, 50 b + 115.135) to (50 a + 85.000, 50 b + 134.865) um
+
+The M8 clear area is 17.73 x 4.73 um, and the M9 one 20.0 x 19.73 um. In
+chip coordinates both are centred on the monitor's bump at (50 a + 175,
+50 b + 75) um in R0 and MY and at (50 a + 175, 50 b + 125) um in MX and
+R180. ``make check-monitor-window`` measures the block's metal from the
+R0 areas in the GDS of the hand-off, and the abstract's obstructions over
+them.
+
+The opening serves the monitor's supply and nothing else. The block leaves
+no way for the monitor's ground or signals. The abstract obstructs M1 to M9
+over the rest of the block, so no wire of the monitor can leave the
+keep-out below M8, and the M8 hole lies under the one bump, whose net is
+the monitor's supply. The block's VSS straps that cross the keep-out on M8
+are not pins of the abstract, so do not tap them for the monitor's ground.
+A way out for the ground and the signals needs a change beyond M8, and it
+is not part of release 1.2.
 
 Pins
 ----
@@ -652,8 +717,8 @@ centre line of a strap.
      - horizontal
      - 2.0 um
      - 6.0 um
-     - y = 7.5 + 6 k um (26)
-     - y = 10.5 + 6 k um (25)
+     - y = 7.5 + 6 k um (26), the one at y = 73.5 um cut from x = 165 to 185 um
+     - y = 10.5 + 6 k um (25), the one at y = 76.5 um cut from x = 165 to 185 um
    * - M9
      - vertical
      - 2.0 um
@@ -738,7 +803,7 @@ is not counted.
    * - (175, 75)
      - monitor
      - none, the M9 is cut
-     - M8 of the block passes under it
+     - M8 of the block passes under it, open from (165, 71.5) to (185, 78.5) um
      - 0
    * - (225, 75)
      - VSS
@@ -855,3 +920,22 @@ assumed power and is an estimate.
 The payload FIFO's register files on the south edge lie about 50 um from
 their nearest VDD bumps, so they set the VDD drop. The voltage of every pin is in ``signoff/ir/VDD.voltage.csv`` and
 ``signoff/ir/VSS.voltage.csv`` of the hand-off.
+
+The M8 opening over the monitor's bump moves the drop by no more than 0.08
+mV at any pin. The worst figures of the two layouts are below.
+
+.. list-table:: Drop before and after the M8 opening, at the workload and at 1.25 times
+   :header-rows: 1
+
+   * - Rail
+     - Release 1.1 (r11)
+     - With the opening (r12)
+     - At 1.25 times, with the opening
+   * - VDD
+     - 14.628 mV, 2.090%
+     - 14.630 mV, 2.090%
+     - 2.612%
+   * - VSS
+     - 11.348 mV, 1.621%
+     - 11.348 mV, 1.621%
+     - 2.026%

@@ -143,6 +143,16 @@ router's markers after detailed routing.
      - 7,280
      - 41,465
      - r11_closing_run.rst
+   * - r12
+     - metal-only ECO of r11's layout (M8 opening for the monitor), its own sign-off: FAIL on the frozen table's layers and the missing record row, 28 checks passed; frozen passes once fixed
+     - +81.8
+     - 0
+     - +6.5
+     - r11's
+     - 0
+     - 7,280
+     - 41,465
+     - r12_monitor_opening.rst
 
 ``signoff.csv`` is generated: the sign-off command writes it in a run with
 ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), here run r11, and
