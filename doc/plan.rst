@@ -397,6 +397,14 @@ M8. The mesh runs close round the keep-out, so the straps that pass it
 carry current from the four nearest VDD sites. Separate straps round the
 keep-out were tried first and no longer fit between the denser straps.
 
+From release 1.2 the VDD strap at y = 73.5 um and the VSS strap at y = 76.5
+um are cut from x = 165 to 185 um, across the monitor's footprint, so that
+the top can bring the monitor's supply from its bump down through M8. The
+cut is a metal-only ECO of the released layout (eco/monitor_window.tcl),
+reviewed with the design review's cases M1 and E1 to E5. Each remaining
+segment still meets M9 of its net through V8 arrays outside the footprint,
+and the other three VDD straps across the keep-out band carry its current.
+
 The drop limit is 3% per rail at 1.25 times the workload's power, which is
 2.4% at the workload's own power because static drop is linear in current.
 For the analysis each ``fakeram_256x128`` and ``fakeram7_64x256`` counts 3
