@@ -12,7 +12,10 @@ interface document (Fluteon-XLAT interface), and the design behind it in the
 plan (Fluteon-XLAT plan).
 
 Figures carry the run that made them. Run r11 is the closing sign-off of
-the layout of commit 326c001, and its verdict is SIGNOFF PASS. Figures that
+the layout of commit 326c001, and its verdict is SIGNOFF PASS. Run r13
+rebuilt that layout, signed it off again, and signed off the M8 opening over
+the monitor's bump, which is the layout of the current hand-off. Its
+slack, clock, power and drop items read as r11's to the last digit. Figures that
 rest on the macros' typical-only timing view or on their assumed power are
 estimates.
 
@@ -922,14 +925,15 @@ their nearest VDD bumps, so they set the VDD drop. The voltage of every pin is i
 ``signoff/ir/VSS.voltage.csv`` of the hand-off.
 
 The M8 opening over the monitor's bump moves the drop by no more than 0.08
-mV at any pin. The worst figures of the two layouts are below.
+mV at any pin, and the worst instances stay those above. The worst figures
+of the two layouts are below.
 
-.. list-table:: Drop before and after the M8 opening, at the workload and at 1.25 times
+.. list-table:: Drop before and after the M8 opening, at the workload and at 1.25 times (run r13, both layouts)
    :header-rows: 1
 
    * - Rail
-     - Release 1.1 (r11)
-     - With the opening (r12)
+     - Release 1.1
+     - With the opening
      - At 1.25 times, with the opening
    * - VDD
      - 14.628 mV, 2.090%

@@ -153,7 +153,18 @@ router's markers after detailed routing.
      - 7,280
      - 41,465
      - r12_monitor_opening.rst
+   * - r13
+     - make signoff with ``--record`` from a clean clone: SIGNOFF PASS for the released layout and for the M8 opening with its frozen table, every own check passes (24 steps)
+     - +81.8
+     - 0
+     - +6.5
+     - r11's
+     - 0
+     - 7,280
+     - 41,465
+     - r13_closing_run.rst
 
 ``signoff.csv`` is generated: the sign-off command writes it in a run with
-``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), here run r11, and
-later runs are held to its figures.
+``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), here run r11 for
+``xlat`` and run r13 for ``xlat_monitor``, and later runs are held to its
+figures.

@@ -16,3 +16,20 @@ xlat,setup_slack_ns,0.081796
 xlat,synth_cells,36130
 xlat,timed_endpoints,51020
 xlat,wire_length_um,531784
+xlat_monitor,bench_ingress_gbps,256
+xlat_monitor,bench_latency_cycles,14
+xlat_monitor,bench_traffic_end_ns,11610.5
+xlat_monitor,bench_traffic_start_ns,6970.5
+xlat_monitor,cell_area_um2,7280.28
+xlat_monitor,core_area_um2,35943.8
+xlat_monitor,die_area_um2,37632.7
+xlat_monitor,excepted_endpoints,328
+xlat_monitor,exceptions,24
+xlat_monitor,hold_slack_ns,0.006532
+xlat_monitor,max_delays_ns,1
+xlat_monitor,period_ns,1
+xlat_monitor,power_mw,94.6895
+xlat_monitor,setup_slack_ns,0.081796
+xlat_monitor,synth_cells,36130
+xlat_monitor,timed_endpoints,51020
+xlat_monitor,wire_length_um,531784
