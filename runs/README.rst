@@ -154,7 +154,7 @@ router's markers after detailed routing.
      - 41,465
      - r12_monitor_opening.rst
    * - r13
-     - make signoff with ``--record`` from a clean clone: SIGNOFF PASS for the released layout and for the M8 opening with its frozen table, every own check passes (24 steps)
+     - make signoff with ``--record`` from a clean clone: SIGNOFF PASS for the released layout and for the M8 opening with its frozen table, every own check passes (24 steps); then release 1.2 with ``--release`` on both configurations
      - +81.8
      - 0
      - +6.5

@@ -134,5 +134,25 @@ release 1.1's (setup 5.24, 3.76 and 2.89 ps low at SS, TT and FF, at
 ``s_axis_tlast``). The opening's hand-off manifest notes one uncommitted change, the record
 file that the run had written by then.
 
+Release
+-------
+
+The clone was then moved on to commit 6f653dc, which holds this run's
+record file and changes only documents and run records besides, and
+``signoff run --release`` ran on the same build with each configuration.
+Both passed with the release bars, and their reports give the verdict PASS
+with ``release`` set, so commit 6f653dc is release 1.2:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS xlat: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       25 of 25 items passed, 244 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS xlat_monitor: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Not checked here: the monitor's ground and signals, for which the block
 leaves no way out of the keep-out (doc/integration.rst).
