@@ -42,7 +42,19 @@ define sim_judge
 	echo "$(1): every run ended with BENCH PASS"
 endef
 
-.PHONY: bench bench-poppy bench-random-start bench-build
+# Clock periods and seeds of the period probe
+# Every run at each period, the random run at 20 seeds at two periods, and every run at ten seeds at those
+# two periods, since gate simulation draws the bench's random numbers afresh.
+PROBE_PERIODS ?= 0.8 0.832 0.834 0.9 1.0 1.1 1.25
+PROBE_SEED_PERIODS ?= 1.0 0.832
+PROBE_RANDOM_SEEDS ?= $(shell seq 1 20)
+PROBE_SEEDS ?= $(shell seq 1 10)
+PROBE_RUNS = $(foreach period,$(PROBE_PERIODS),$(addprefix $(period):,$(BENCH_RUNS))) \
+	$(foreach period,$(PROBE_SEED_PERIODS),$(foreach seed,$(PROBE_RANDOM_SEEDS),$(period):test=random$(SIM_COMMA)seed=$(seed))) \
+	$(foreach period,$(PROBE_SEED_PERIODS),$(foreach seed,$(PROBE_SEEDS),$(foreach run,$(filter-out test=random%,$(BENCH_RUNS)),$(period):$(run)$(SIM_COMMA)seed=$(seed))))
+BENCH_BAD_LIST := $(SIM_ROOT)/tests/cases/bench_bad_cases.txt
+
+.PHONY: bench bench-poppy bench-random-start bench-build bench-periods bench-bad
 
 # Build the bench in Verilator
 $(BENCH_BINARY): $(BENCH_SOURCES)
@@ -69,3 +81,30 @@ bench-poppy:
 # operation requires, and scan_in carries noise only in the reset_both run.
 bench-random-start:
 	$(call sim_judge,random-start,random_start_run,random_start_run() { seed=$${1%%:*}; run=$${1#*:}; cd $(SIM_ROOT) && $(POPPY) sim -f $(BENCH_LIST) --top $(BENCH_TOP) --timescale 1ns/1ps --seed $$seed --threads $(SIM_THREADS) --two-state=random:$$seed --two-state-module xlat $$(echo +$$run | sed 's/$(SIM_COMMA)/ +/g') +seed=$$seed +period_ns=$(SIM_PERIOD_NS); },$(foreach seed,$(RANDOM_START_SEEDS),$(addprefix $(seed):,$(RESET_RUNS))))
+
+# Run the period probe in both simulators
+bench-periods: $(BENCH_BINARY)
+	$(call sim_judge,periods-verilator,period_run,period_run() { period=$${1%%:*}; run=$${1#*:}; cd $(SIM_ROOT) && $(BENCH_BINARY) $$(echo +$$run | sed 's/$(SIM_COMMA)/ +/g') +period_ns=$$period; },$(PROBE_RUNS))
+	$(call sim_judge,periods-poppy,period_run,period_run() { period=$${1%%:*}; run=$${1#*:}; cd $(SIM_ROOT) && $(POPPY) sim -f $(BENCH_LIST) --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS) $$(echo +$$run | sed 's/$(SIM_COMMA)/ +/g') +period_ns=$$period; },$(PROBE_RUNS))
+
+# Run each bad case of the bench on a patched copy and require its run to fail with its message
+# Each line of the list names a patch in tests/cases, a run and the text that the failure must hold.
+bench-bad:
+	@failed=""; \
+	while read -r name run message; do \
+		case "$$name" in ""|"#"*) continue;; esac; \
+		copy=$(SIM_BUILD)/bad/$$name; rm -rf $$copy; mkdir -p $$copy; \
+		cp -r $(SIM_ROOT)/rtl $(SIM_ROOT)/tb $(SIM_ROOT)/model $(SIM_ROOT)/tests $$copy/; \
+		echo "bench-bad: $$name, run $$run"; \
+		if ! patch -s -d $$copy -p1 < $(SIM_ROOT)/tests/cases/$$name.patch; then \
+			echo "  FAIL: $$name.patch does not apply"; failed="$$failed $$name"; continue; fi; \
+		if ! (cd $$copy && $(POPPY) sim -f tb/bench.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS) \
+			$$(echo +$$run | sed 's/$(SIM_COMMA)/ +/g') +period_ns=$(SIM_PERIOD_NS)) > $$copy/run.log 2>&1 && \
+			grep -q "BENCH FAIL" $$copy/run.log && grep -qF "$$message" $$copy/run.log; then \
+			echo "  fails as it must: $$(grep -m1 -F "$$message" $$copy/run.log | cut -c1-160)"; \
+		else \
+			echo "  FAIL: the run did not fail with \"$$message\" (build/tb/bad/$$name/run.log)"; failed="$$failed $$name"; \
+		fi; \
+	done < $(BENCH_BAD_LIST); \
+	if [ -n "$$failed" ]; then echo "bench-bad: not caught:$$failed"; exit 1; fi; \
+	echo "bench-bad: every bad case failed as it must"
