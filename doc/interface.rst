@@ -35,7 +35,11 @@ Each reset is synchronized inside the block by two flip-flops of its own
 clock. You must hold ``rst_n`` low for at least 4 cycles of ``clk`` and
 ``presetn`` low for at least 4 cycles of ``pclk``, with the clock running.
 The two resets are independent, and either may be asserted at any time,
-alone or together with the other.
+alone or together with the other. Because of the synchronizer, a domain
+still takes its inputs at the first two rising edges of its clock after
+its reset port falls, and ignores them from the third edge on until it
+leaves reset. An APB access that starts in those two cycles is therefore
+carried out.
 
 After ``rst_n`` is released the block writes every tag entry invalid, which
 takes 256 cycles, and ``s_axis_tready`` stays low until that is done. The
@@ -412,9 +416,9 @@ The registers are reached over APB (AMBA 3 APB, with ``apb_pready`` and
 ``apb_pslverr``) on ``pclk``. Addresses are byte addresses of 32-bit words.
 Except for the APB slave itself, every register lives in the ``clk``
 domain, and each access crosses to it by a request and acknowledge
-handshake, so an access takes about six cycles of ``pclk``. An access to an
-unmapped address or a write to a read-only register ends with
-``apb_pslverr`` set and changes nothing.
+handshake, so an access takes several cycles of ``pclk`` (see APB
+timing). An access to an unmapped address or a write to a read-only
+register ends with ``apb_pslverr`` set and changes nothing.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -581,8 +585,16 @@ APB timing
 asserted inside the block. An access starts with ``apb_psel`` high and
 ``apb_penable`` low, and ends at the first edge with ``apb_psel``,
 ``apb_penable`` and ``apb_pready`` high. ``apb_prdata`` and ``apb_pslverr``
-are valid in that cycle. The master holds the address, control and write
-data steady until then.
+are valid in that cycle and keep their values until the next access ends,
+and ``presetn`` clears ``apb_pslverr``. The master holds the address,
+control and write data steady until then.
+
+When ``clk`` runs at least eight times as fast as ``pclk``, an access other
+than a write to ``TABLE_CMD`` ends at the fourth rising edge of ``pclk``
+after ``apb_penable`` rises, whether it follows the previous access at once
+or later, as long as no reset is asserted during it or during the access
+before it. A write to ``TABLE_CMD`` also waits for its table slot and for
+the end of the tag clear.
 
 Test
 ----
