@@ -49,9 +49,10 @@ PROBE_PERIODS ?= 0.8 0.832 0.834 0.9 1.0 1.1 1.25
 PROBE_SEED_PERIODS ?= 1.0 0.832
 PROBE_RANDOM_SEEDS ?= $(shell seq 1 20)
 PROBE_SEEDS ?= $(shell seq 1 10)
-PROBE_RUNS = $(foreach period,$(PROBE_PERIODS),$(addprefix $(period):,$(BENCH_RUNS))) \
-	$(foreach period,$(PROBE_SEED_PERIODS),$(foreach seed,$(PROBE_RANDOM_SEEDS),$(period):test=random$(SIM_COMMA)seed=$(seed))) \
+PROBE_PERIOD_RUNS = $(foreach period,$(PROBE_PERIODS),$(addprefix $(period):,$(BENCH_RUNS)))
+PROBE_SEED_RUNS = $(foreach period,$(PROBE_SEED_PERIODS),$(foreach seed,$(PROBE_RANDOM_SEEDS),$(period):test=random$(SIM_COMMA)seed=$(seed))) \
 	$(foreach period,$(PROBE_SEED_PERIODS),$(foreach seed,$(PROBE_SEEDS),$(foreach run,$(filter-out test=random%,$(BENCH_RUNS)),$(period):$(run)$(SIM_COMMA)seed=$(seed))))
+PROBE_RUNS = $(PROBE_PERIOD_RUNS) $(filter-out $(PROBE_PERIOD_RUNS),$(PROBE_SEED_RUNS))
 BENCH_BAD_LIST := $(SIM_ROOT)/tests/cases/bench_bad_cases.txt
 
 .PHONY: bench bench-poppy bench-random-start bench-build bench-periods bench-bad
