@@ -280,13 +280,75 @@ that the top level raised, and E1 to E5 are the review's.
      - The ECO writes its own database, DEF, GDS, sign-off folder and hand-off folder. The hand-off targets take the layout (a flow variant) and the sign-off folder as parameters.
      - ``handoff-monitor`` and ``check-handoff-monitor`` in ``make signoff``, the checksums of the released DEF and GDS in ``check-monitor-window``, run r13
 
+Testbench at other clock periods
+--------------------------------
+
+Before the testbench was frozen for a second timing of the same RTL, it was
+run at other periods of ``clk``. One random run failed at 832 ps (T1). The
+probe that followed (``make bench-periods``, run r14) also ran every run
+at new seeds, since gate simulation draws the bench's random numbers
+afresh, and found the other cases below. Every fix is in the stimulus or
+in a check of the bench; no requirement of a run was dropped or eased, and
+the design did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - ``random`` at seed 2 failed at a period of 0.832 ns with "no packet left with reason 1 BYPASS", and at seed 11 at 1.0 ns. Its table actions waited 200 to 1,500 cycles each and could outlast the 700 packets, so a BYPASS window could open after the last packet was sent, and 24 actions drawn from six kinds could hold none.
+     - high
+     - The actions are four of each kind in random order, spaced by packets sent, and the traffic goes on until every action has run. BYPASS stays set until a packet has left with it. A reason that the random traffic did not bring out is sent once after it.
+     - ``random``, ``make bench-periods``, ``make bench-bad`` (case ``bench_no_bypass``)
+   * - T2
+     - Two tunnels could be drawn into the same set and way, so the later install removed the earlier one. ``workload`` then failed with 150 lookup misses (12 of 1,060 seeds at 1.0 ns), ``formats`` could not build its zero-checksum packets (10 of 240 runs), and ``tables`` lost the tag that it meant to corrupt.
+     - high
+     - Each tunnel gets a set and way that no other tunnel holds. Tunnels are placed in pairs that share a set, so every run also looks up sets with two valid ways. The moved tunnel and its twin in ``tables`` take the free ways of their set, and tunnels whose entries the typed cases took are installed again after them.
+     - ``make bench-periods`` (every run at ten seeds at 1.0 and 0.832 ns)
+   * - T3
+     - Two exception recipes did not always give their reason. A GTP-U first byte of 0x34 is a valid header when the packet already carries the PDU session container, and a changed destination byte could take the prefix's own value (1 draw in 768).
+     - medium
+     - The GTP-U recipe claims an extension header of another type, and the destination byte is changed by a non-zero XOR. Each exception packet is checked against the reference model and drawn again if it gives another reason.
+     - every run (the redraw count is printed, and was 0 in r14), ``exceptions``
+   * - T4
+     - ``reset_clk`` waited up to 20,000 cycles for each packet phase and then reset anyway, and it read the phase before the driver had set the inputs of that cycle, so the first beat was seen only when it had to wait.
+     - medium
+     - Each phase gets a packet that has it, the phase is read after the driver, ``rst_n`` is asserted in that cycle, and a phase that never comes fails the run.
+     - ``reset_clk``
+   * - T5
+     - ``rst_n`` met APB accesses only at whole cycles of ``pclk``, so at 1.0 ns it fell in every tenth cycle of ``clk`` of the crossing, and which cycles were met depended on the clock ratio.
+     - medium
+     - ``rst_n``, held for its minimum of 4 cycles, is asserted in each cycle of ``clk`` of a staging write and of the end of its handshake, and of an entry write, over a span measured on an access without a reset. The staging register must read back as written or as cleared. The ``presetn`` cases measure their span the same way.
+     - ``reset_clk``, ``reset_apb``
+   * - T6
+     - ``reset_both`` put noise on the APB pins from the moment ``presetn`` fell. At seed 18 and 0.9 ns the noise started an access in the two cycles before the domain was held in reset, which wrote a counter (EXCEPTIONS read 4,825,703,104,915,701,761).
+     - medium
+     - The block behaves as its synchronizer implies, and the specification now says that a domain takes its inputs at the first two edges after its reset falls. The noise on either domain's inputs starts at the third edge.
+     - ``reset_both``
+   * - T7
+     - The live tunnel in ``tables`` was changed under random traffic of up to 1,500-byte packets, half of them to that tunnel, so whether a lookup met an entry write in flight rested on the draw.
+     - medium
+     - During the changes every packet is the tunnel's and four or five beats long, and each entry write fails the run unless a packet was accepted while it was in flight.
+     - ``tables``
+   * - T8
+     - Two APB mutants survived (see Surviving mutants). The interface did not say how long an access takes or what ``apb_pslverr`` holds between accesses.
+     - medium
+     - The specification now gives both. The bench checks at each edge of ``pclk`` that ``apb_prdata`` and ``apb_pslverr`` hold until the next access ends and that ``presetn`` clears ``apb_pslverr``, and checks the length of every access that met no reset. Its APB master counts edges of ``pclk``, because one simulator resumed it once without an edge.
+     - every run, ``make bench-bad`` (cases ``bench_request_mutant`` and ``bench_pslverr_mutant``)
+
 Surviving mutants
 -----------------
 
-Four mutants of the sign-off mutant check survive the bench. None of them
-changes a port or a register in a way that the interface defines, so no
-test can catch them without adding a requirement. Each stays here with its
-reason until the interface or the RTL changes.
+Two mutants of the sign-off mutant check survive the bench (run r14). Both
+change only when a register loads, and no port or register shows the
+change, so no test can catch them. Each stays here with its reason until
+the RTL changes. Two more survived release 1.2's bench. The interface now
+defines what they change, and the bench catches both (case T8).
 
 .. list-table::
    :header-rows: 1
@@ -301,9 +363,19 @@ reason until the interface or the RTL changes.
    * - ``rtl/xlat_lookup.sv:296``
      - ``hit_stage_q`` stuck at 1
      - The hit flag of the lookup result is read only by an assertion, which the mutants leave out, and by the clock gate of the template register. On a miss that register then loads the template of the context that was read. A miss makes the packet an exception, which uses no template, and the context register is replaced on every lookup, hit or miss, so no packet can take a template from a later lookup.
+
+The two that are now caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Place
+     - Mutation
+     - Test that catches it
    * - ``rtl/xlat_apb_slave.sv:62``
      - ``~finish`` inverted in ``request_q``
-     - The request falls after one cycle of ``pclk`` and rises again when the ``clk`` side is idle, so the ``clk`` side carries out each access twice before ``apb_pready`` rises. Every access gives the same result at the ports when it is repeated: a write sets the same value again, a read changes nothing but the counter snapshot, which the second read takes together with the low word that it returns, and a table operation writes the same words. A later access starts one cycle later. The interface fixes neither the cycle in which an access is carried out nor the number of cycles that it takes, so an increment lost between the two writes of a counter looks like one later write.
+     - The request falls after one cycle and rises again, so the ``clk`` side carries out each access twice and the next access ends one cycle late. The bench checks the length of every access that met no reset against the interface's APB timing (``bench_request_mutant``: "access to 008 ended after 5 cycles of its access phase, expected 4").
    * - ``rtl/xlat_apb_slave.sv:99``
      - ``pslverr_q`` inverted
-     - ``apb_pslverr`` toggles in every cycle of ``pclk`` between accesses, and still carries the response in the cycle in which ``apb_psel``, ``apb_penable`` and ``apb_pready`` are high. The interface defines ``apb_pslverr`` in that cycle alone, as AMBA 3 APB does, which only recommends driving it low at other times. If the interface is changed to hold it low between accesses, the testbench's check of the APB outputs at each edge of ``pclk`` can test it.
+     - ``apb_pslverr`` toggles between accesses. The bench checks at each edge of ``pclk`` that the response holds until the next access ends (``bench_pslverr_mutant``: "response changed between accesses").

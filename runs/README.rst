@@ -163,8 +163,19 @@ router's markers after detailed routing.
      - 7,280
      - 41,465
      - r13_closing_run.rst
+   * - r14
+     - testbench only: the period probe, then the sign-off command's design, bench, gate-simulation, coverage and mutant checks with ``--record`` on release 1.2's rebuilt layouts (PARTIAL, every check run passed)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r13's layout
+     - r13's layout
+     - r14_bench_periods.rst
 
 ``signoff.csv`` is generated: the sign-off command writes it in a run with
 ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), here run r11 for
 ``xlat`` and run r13 for ``xlat_monitor``, and later runs are held to its
-figures.
+figures. Run r14 renewed the bench figures of both with the new testbench,
+and they came out unchanged.
