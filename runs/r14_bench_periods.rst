@@ -64,6 +64,16 @@ this bench. In the random runs the 24 actions were done after 688 to 1,055
 packets, no reason had to be sent after the traffic, and no exception
 packet was drawn again.
 
+The sign-off command's own bench check was run again as it first failed,
+with a copy of design.json whose ``clk`` period is 0.832 ns and a copy of
+signoff/xlat.toml that names it (neither committed), on commit 6ff33f9:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 27 s
+   PASS  bench        15 of 15 items passed, 105 s
+   figures: bench_ingress_gbps=307.7 bench_latency_cycles=14 bench_traffic_start_ns=6956.8 bench_traffic_end_ns=10817
+
 Two wider sweeps were run by hand and are not part of the probe. With
 release 1.2's bench, every run at seeds 1 to 60 at 0.8, 0.832, 1.0 and
 1.25 ns (2,400 runs) and the workload at seeds 61 to 1,060 at 1.0 ns gave
