@@ -3,23 +3,47 @@
 XLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 XLAT_BUILD := $(XLAT_ROOT)/build/flow
 FILELIST ?= $(XLAT_ROOT)/rtl/files.f
-FUNC_SDC := $(XLAT_ROOT)/constraints/xlat_func.sdc
-XLAT_SDC ?= $(FUNC_SDC)
 export FLOW_HOME ?= /opt/orfs/flow
 SHELL := /bin/bash
 
+# Pick the grade
+# The released 1.0 GHz layout is the base variant. The 1.2 GHz grade (FLOW_VARIANT=fast) builds the same RTL
+# beside it, with its own constraints, settings, netlist, results, reports and stamps.
+FLOW_VARIANT ?= base
+ifeq ($(FLOW_VARIANT),base)
+VARIANT_BUILD := $(XLAT_BUILD)
+FUNC_SDC := $(XLAT_ROOT)/constraints/xlat_func.sdc
+SHIFT_SDC := $(XLAT_ROOT)/constraints/xlat_shift.sdc
+FLOW_CONFIG := $(XLAT_ROOT)/flow/config.mk
+SIGNOFF_CONFIG := signoff/xlat.toml
+VARIANT_SUFFIX :=
+UTILIZATION_BAND := 44 52
+else ifeq ($(FLOW_VARIANT),fast)
+VARIANT_BUILD := $(XLAT_BUILD)/fast
+FUNC_SDC := $(XLAT_ROOT)/constraints/xlat_fast_func.sdc
+SHIFT_SDC := $(XLAT_ROOT)/constraints/xlat_fast_shift.sdc
+FLOW_CONFIG := $(XLAT_ROOT)/flow/config_fast.mk
+SIGNOFF_CONFIG := signoff/xlat_fast.toml
+VARIANT_SUFFIX := _fast
+UTILIZATION_BAND := 44 58
+else
+$(error FLOW_VARIANT is base or fast, not $(FLOW_VARIANT))
+endif
+XLAT_SDC ?= $(FUNC_SDC)
+SYNTH_DIR := $(VARIANT_BUILD)/synth
+
 include $(XLAT_ROOT)/tools/flow.mk
 
-RESULTS := $(XLAT_BUILD)/results/asap7/xlat/base
-STAMPS := $(XLAT_BUILD)/stamps
-REPORTS := $(XLAT_BUILD)/reports
-LOGS := $(XLAT_BUILD)/logs
+RESULTS := $(XLAT_BUILD)/results/asap7/xlat/$(FLOW_VARIANT)
+STAMPS := $(VARIANT_BUILD)/stamps
+REPORTS := $(VARIANT_BUILD)/reports
+LOGS := $(VARIANT_BUILD)/logs
 FLOW_SCRIPTS := $(XLAT_ROOT)/flow
 
 RTL_LIST := $(if $(wildcard $(FILELIST)),$(shell sed -e 's/\#.*//' -e 's://.*::' $(FILELIST)))
 RTL_SOURCES := $(foreach file,$(RTL_LIST),$(if $(filter /%,$(file)),$(file),$(XLAT_ROOT)/$(file)))
 RTL_INCLUDES := $(wildcard $(XLAT_ROOT)/rtl/*.svh $(XLAT_ROOT)/rtl/*.vh)
-LAYOUT_SETTINGS := $(XLAT_ROOT)/flow/config.mk $(XLAT_ROOT)/tools/flow.mk $(FLOW_SCRIPTS)/parasitics.tcl $(XLAT_SDC)
+LAYOUT_SETTINGS := $(XLAT_ROOT)/flow/config.mk $(filter-out $(XLAT_ROOT)/flow/config.mk,$(FLOW_CONFIG)) $(XLAT_ROOT)/tools/flow.mk $(FLOW_SCRIPTS)/parasitics.tcl $(XLAT_SDC)
 
 .PHONY: all synth floorplan place cts grt route final eco signoff check-slvt check-drop test-signoff-checks \
 	clean FORCE
@@ -42,18 +66,18 @@ stage_end = @echo "$(1) $$(( $$(date +%s) - $$(cat $(LOGS)/$(1).start) )) s" | t
 # Synthesis
 $(eval $(call input_stamp,synth,$(XLAT_SDC),$(FILELIST) $(RTL_SOURCES) $(RTL_INCLUDES) $(XLAT_ROOT)/tools/synth.tcl $(XLAT_ROOT)/tools/flow.mk,$(SYNTH_CMD)))
 
-$(XLAT_BUILD)/synth/xlat.v: $(STAMPS)/synth.sha
+$(SYNTH_DIR)/xlat.v: $(STAMPS)/synth.sha
 	$(call stage_start,synth)
 	@test -f $(FILELIST) || { echo "flow: $(FILELIST) is missing"; exit 1; }
 	$(SYNTH_CMD) 2>&1 | tee $(LOGS)/synth.log; test $${PIPESTATUS[0]} -eq 0
 	$(call stage_end,synth)
 
-synth: $(XLAT_BUILD)/synth/xlat.v
+synth: $(SYNTH_DIR)/xlat.v
 
 # Floorplan, macros, scan swap, taps and power grid
 FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/scan_trace.tcl \
 	$(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/feed_points.tcl $(FLOW_SCRIPTS)/export.tcl $(FLOW_SCRIPTS)/picture.tcl
-$(eval $(call input_stamp,floorplan,$(XLAT_BUILD)/synth/xlat.v,$(LAYOUT_SETTINGS) $(FLOORPLAN_SCRIPTS),floorplan))
+$(eval $(call input_stamp,floorplan,$(SYNTH_DIR)/xlat.v,$(LAYOUT_SETTINGS) $(FLOORPLAN_SCRIPTS),floorplan))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call stage_start,floorplan)
@@ -83,7 +107,7 @@ place: $(RESULTS)/3_place.odb
 
 # Clock tree, timing and hold repair
 CTS_SCRIPTS := $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/cts_post.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/scan_trace.tcl \
-	$(FLOW_SCRIPTS)/report.tcl $(XLAT_ROOT)/constraints/xlat_shift.sdc
+	$(FLOW_SCRIPTS)/report.tcl $(SHIFT_SDC)
 $(eval $(call input_stamp,cts,$(RESULTS)/3_place.odb,$(STAMPS)/place.sha $(LAYOUT_SETTINGS) $(CTS_SCRIPTS),cts))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
@@ -141,9 +165,9 @@ final: $(RESULTS)/6_final.gds
 # The sign-off command extracts the layout's parasitics first, and the repair times the layout with them.
 # The ECO rewrites the final files in place, so it follows the final stage's stamp rather than their dates,
 # and starts each time from the routed layout as the final stage left it.
-ECO_SIGNOFF := build/signoff/eco
+ECO_SIGNOFF := build/signoff/eco$(VARIANT_SUFFIX)
 ECO_FILES := odb def v spef gds
-$(eval $(call input_stamp,eco,$(STAMPS)/final.sha,$(FLOW_SCRIPTS)/eco.tcl $(XLAT_ROOT)/signoff/xlat.toml,eco))
+$(eval $(call input_stamp,eco,$(STAMPS)/final.sha,$(FLOW_SCRIPTS)/eco.tcl $(XLAT_ROOT)/$(SIGNOFF_CONFIG),eco))
 
 $(RESULTS)/6_eco.txt: $(STAMPS)/eco.sha | $(RESULTS)/6_final.gds
 	$(call stage_start,eco)
@@ -152,7 +176,7 @@ $(RESULTS)/6_eco.txt: $(STAMPS)/eco.sha | $(RESULTS)/6_final.gds
 		[ -f $(RESULTS)/6_routed.$$type ] || cp $(RESULTS)/6_final.$$type $(RESULTS)/6_routed.$$type || exit 1; \
 		cp $(RESULTS)/6_routed.$$type $(RESULTS)/6_final.$$type || exit 1; \
 	done
-	cd $(XLAT_ROOT) && signoff run signoff/xlat.toml --only parasitics --out $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS)
+	cd $(XLAT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS)
 	$(call PNR_RUN,$(FLOW_SCRIPTS)/eco.tcl,6_eco) XLAT_ECO_PARASITICS=$(XLAT_ROOT)/$(ECO_SIGNOFF)/parasitics
 	if grep -q changed $@; then \
 		$(ORFS_CMD) do-gds && $(MAKE) --no-print-directory picture XLAT_STAGE=6_final || { rm -f $@; exit 1; }; \

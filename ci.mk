@@ -5,7 +5,6 @@ include $(XLAT_ROOT)/tools/equiv.mk
 CI_THREADS ?= 4
 CI_MUTANTS ?= 1
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/xlat.toml
 CHECK_OPENROAD ?= $(shell command -v openroad)
 CI_LOGS := $(XLAT_ROOT)/build/ci
 CHECK_CASES := $(XLAT_ROOT)/build/checks
@@ -123,10 +122,10 @@ check-placed-bad: $(RESULTS)/3_place.odb
 
 # Check the floorplan targets on the placed layout
 # The chains are those of the placement stage, or of the tree stage for a later layout.
-FLOORPLAN_CHAINS ?= $(XLAT_BUILD)/scan_chains.txt
+FLOORPLAN_CHAINS ?= $(VARIANT_BUILD)/scan_chains.txt
 check-floorplan: $(RESULTS)/3_place.odb
 	@mkdir -p $(CHECK_CASES)
-	@status=0; FLOORPLAN_DEF=$(PLACED_DEF) XLAT_SCAN_CHAINS=$(FLOORPLAN_CHAINS) $(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CI_THREADS) \
+	@status=0; FLOORPLAN_DEF=$(PLACED_DEF) XLAT_SCAN_CHAINS=$(FLOORPLAN_CHAINS) XLAT_UTILIZATION_BAND="$(UTILIZATION_BAND)" $(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CI_THREADS) \
 		scripts/check_floorplan.tcl > $(CHECK_CASES)/check_floorplan.log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL|reading|checking)|checks, ' $(CHECK_CASES)/check_floorplan.log; \
 	test $$status -eq 0

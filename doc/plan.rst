@@ -355,6 +355,17 @@ the outline. The utilization that a later netlist reaches in this core is
 reported as a figure, and the floorplan check holds it within 4 points of
 48%.
 
+The 1.2 GHz grade keeps this outline, pins and keep-out, so that the top
+can place either grade in the same slot. Synthesis at 832 ps, SLVT cells
+and repair make its cells larger, and a point of utilization is about 360
+um\ :sup:`2`. Its floorplan check therefore allows 44% to 58%. At 58% the
+core holds 9,680 um\ :sup:`2` of cells beside the 11,167 um\ :sup:`2` of
+macros, a third more than release 1.2's 7,280 um\ :sup:`2`, and the cells
+fill 40% of the 24,150 um\ :sup:`2` outside the macros and the keep-out,
+below the placer's target density of 62%. A netlist that needs more than
+that does not fit the slot at a density that routes, and the grade is then
+stopped rather than the outline moved.
+
 The layout as built is shown in the README's picture, with the cells
 coloured by unit. Only registers keep their unit's name after synthesis,
 so each other cell is shown in the unit of the nearest register.

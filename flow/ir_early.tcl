@@ -14,6 +14,9 @@ estimate_parasitics -placement
 # The access power alone left out the Liberty's clock power, 50 mW in all and 5.5 mW for each FIFO, so the
 # estimate missed the drop at the FIFOs by half.
 set macro_mw [dict create fakeram_256x128 3.0 fakeram7_64x256 3.0 fakeram7_256x34 1.5 fakeregfile_64x64 1.5]
+if {[info exists ::env(XLAT_MACRO_MW)]} {
+    set macro_mw [dict create {*}$::env(XLAT_MACRO_MW)]
+}
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -26,7 +29,7 @@ foreach inst [$block getInsts] {
 report_power -corner typical
 
 # Feed each rail at its bump crossings and read back the worst pin
-set reports [file join $::env(WORK_HOME) reports]
+set reports [expr {[info exists ::env(XLAT_REPORTS)] ? $::env(XLAT_REPORTS) : [file join $::env(WORK_HOME) reports]}]
 set summary {}
 foreach net {VDD VSS} {
     set points [file rootname $::env(XLAT_POWER_SOURCES)]_$net.txt

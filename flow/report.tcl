@@ -16,7 +16,8 @@ if {[file exists $spef]} {
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set out [file join $::env(WORK_HOME) reports ${stage}_report.txt]
+set reports [expr {[info exists ::env(XLAT_REPORTS)] ? $::env(XLAT_REPORTS) : [file join $::env(WORK_HOME) reports]}]
+set out [file join $reports ${stage}_report.txt]
 file delete $out
 
 # Count cells and area

@@ -252,8 +252,10 @@ check outline_setting {
 
 # Measure the utilization, with taps, fill and end caps left out
 # Allow 4 points either way around the 48% at which the frozen outline was sized, since scan flops and
-# repair buffers come in after synthesis.
+# repair buffers come in after synthesis. The 1.2 GHz grade keeps that outline and gives its own band.
+set utilization_band [expr {[info exists ::env(XLAT_UTILIZATION_BAND)] ? $::env(XLAT_UTILIZATION_BAND) : {44.0 52.0}}]
 check utilization {
+    lassign $::utilization_band lowest highest
     set cell_area 0.0
     set macro_area 0.0
     foreach inst [$block getInsts] {
@@ -268,9 +270,9 @@ check utilization {
     }
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set percent [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    set detail [format "%.1f%% (48%% within 4 points): %.0f um2 of cells and %.0f um2 of macros over %.0f um2 of core" \
-        $percent $cell_area $macro_area $core_area]
-    list [expr {abs($percent - 48.0) <= 4.0}] $detail
+    set detail [format "%.1f%% (%.0f%% to %.0f%%): %.0f um2 of cells and %.0f um2 of macros over %.0f um2 of core" \
+        $percent $lowest $highest $cell_area $macro_area $core_area]
+    list [expr {$percent >= $lowest && $percent <= $highest}] $detail
 }
 
 # Check the keep-out for cells

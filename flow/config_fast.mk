@@ -1,0 +1,24 @@
+# Layout settings of the 1.2 GHz grade
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Design
+export FLOW_VARIANT = fast
+XLAT_GRADE_BUILD := $(XLAT_BUILD)/fast
+export XLAT_REPORTS = $(XLAT_GRADE_BUILD)/reports
+
+# Synthesis
+XLAT_SDC = $(XLAT_ROOT)/constraints/xlat_fast_func.sdc
+export SYNTH_NETLIST_FILES = $(XLAT_GRADE_BUILD)/synth/xlat.v
+export XLAT_SHIFT_SDC = $(XLAT_ROOT)/constraints/xlat_fast_shift.sdc
+
+# Floorplan
+export XLAT_POWER_SOURCES = $(XLAT_GRADE_BUILD)/power_sources.toml
+
+# Placement
+export XLAT_SCAN_CHAINS = $(XLAT_GRADE_BUILD)/scan_chains.txt
+export XLAT_SCAN_CHAINS_CTS = $(XLAT_GRADE_BUILD)/scan_chains_cts.txt
+
+# Early drop analysis
+# Each macro's access power at 1.2 GHz, as the grade's limits give it.
+export XLAT_MACRO_MW = fakeram_256x128 3.6 fakeram7_64x256 3.6 fakeram7_256x34 1.8 fakeregfile_64x64 1.8
