@@ -6,7 +6,7 @@ FLOW_THREADS ?= 8
 
 # Synthesis
 SYNTH_CMD = $(GATESYN) $(XLAT_ROOT)/tools/synth.tcl -root $(XLAT_ROOT) -filelist $(FILELIST) \
-	-sdc $(XLAT_SDC) -out $(XLAT_BUILD)/synth -threads $(FLOW_THREADS)
+	-sdc $(XLAT_SDC) -out $(SYNTH_DIR) -threads $(FLOW_THREADS)
 
 # Place and route through the stock flow
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 is barred since it
@@ -14,7 +14,7 @@ SYNTH_CMD = $(GATESYN) $(XLAT_ROOT)/tools/synth.tcl -root $(XLAT_ROOT) -filelist
 # and the HB delay cells, which mend hold with a third of the buffers.
 FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* INVxp*_ASAP7* HAxp*_ASAP7* MAJIxp*_ASAP7* \
 	NAND*xp*_ASAP7* NOR*xp*_ASAP7* XNOR*xp*_ASAP7* XOR*xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
-ORFS_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(XLAT_ROOT)/flow/config.mk \
+ORFS_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	OPENROAD_EXE=$(LAYPNR) YOSYS_EXE=$(shell command -v yosys) NUM_CORES=$(FLOW_THREADS) \
 	XLAT_SDC=$(XLAT_SDC) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
