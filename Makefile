@@ -76,7 +76,7 @@ synth: $(SYNTH_DIR)/xlat.v
 
 # Floorplan, macros, scan swap, taps and power grid
 FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/scan_trace.tcl \
-	$(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/feed_points.tcl $(FLOW_SCRIPTS)/export.tcl $(FLOW_SCRIPTS)/picture.tcl
+	$(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/feed_points.tcl $(FLOW_SCRIPTS)/monitor_opening.tcl $(FLOW_SCRIPTS)/export.tcl $(FLOW_SCRIPTS)/picture.tcl
 $(eval $(call input_stamp,floorplan,$(SYNTH_DIR)/xlat.v,$(LAYOUT_SETTINGS) $(FLOORPLAN_SCRIPTS),floorplan))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha

@@ -22,3 +22,13 @@ export XLAT_SCAN_CHAINS_CTS = $(XLAT_GRADE_BUILD)/scan_chains_cts.txt
 # Early drop analysis
 # Each macro's access power at 1.2 GHz, as the grade's limits give it.
 export XLAT_MACRO_MW = fakeram_256x128 3.6 fakeram7_64x256 3.6 fakeram7_256x34 1.8 fakeregfile_64x64 1.8
+
+# Repair
+# At the floorplan the repair runs before flow/floorplan.tcl stores the rule that keeps each cell's flavour, and
+# with a miss to mend it moved 22,736 LVT cells to RVT. No repair step of the grade changes a flavour.
+export SKIP_VT_SWAP = 1
+
+# Floorplan of the grade
+export XLAT_TEMPLATE_CHANNELS = apart
+export XLAT_FIFO_STRAPS = 1
+export POST_PDN_TCL = $(XLAT_FLOW)/monitor_opening.tcl

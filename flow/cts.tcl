@@ -29,12 +29,10 @@ foreach inst [$block getInsts] {
         lappend templates [$inst getBBox]
     }
 }
-set channel_x1 [tcl::mathfunc::min {*}[lmap box $templates { $box xMax }]]
-set channel_x2 [tcl::mathfunc::max {*}[lmap box $templates { $box xMin }]]
 set channel_y [tcl::mathfunc::min {*}[lmap box $templates { $box yMin }]]
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {![$blockage isSoft] && [$box xMin] >= $channel_x1 && [$box xMax] <= $channel_x2 && [$box yMin] >= $channel_y} {
+    if {![$blockage isSoft] && [$box yMin] >= $channel_y} {
         odb::dbBlockage_destroy $blockage
         puts "cts: clock rows of the template channel freed"
     }

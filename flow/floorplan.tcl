@@ -129,14 +129,45 @@ if {$template_x < $template_west} {
 if {$template_channel < 4.0 || $template_y < 110.0} {
     error "floorplan: the template pair does not fit east of x = $template_west um and above y = 110 um"
 }
-place_pair [lindex $templates 0] [lindex $templates 1] $template_x $template_y $template_channel
+set template_mode [expr {[info exists ::env(XLAT_TEMPLATE_CHANNELS)] ? $::env(XLAT_TEMPLATE_CHANNELS) : "shared"}]
+if {$template_mode eq "shared"} {
+    place_pair [lindex $templates 0] [lindex $templates 1] $template_x $template_y $template_channel
+} elseif {$template_mode eq "apart"} {
+    # Give each template a channel of its own
+    # Both stay R0 with their pins to the west, the low template at the east edge and the high one midway
+    # between it and the context macros, so that each mouth takes half of the wires.
+    set context_east $x
+    set low_x [expr {$core_urx - $template_gap - $template_width}]
+    set apart_channel [expr {($low_x - $template_width - $context_east) / 2}]
+    set high_x [expr {$context_east + $apart_channel}]
+    set template_channels {}
+    foreach inst [list [lindex $templates 0] [lindex $templates 1]] place_x [list $high_x $low_x] {
+        place_macro -macro_name [$inst getName] -location [list $place_x $template_y] -orientation R0
+        $inst setPlacementStatus FIRM
+        set box [$inst getBBox]
+        set channel [list [expr {[um [$box xMin]] - $apart_channel}] [um [$box yMin]] [um [$box xMin]] [um [$box yMax]]]
+        lappend ::channels $channel
+        lappend template_channels $channel
+        puts [format "floorplan: %s R0 at (%.3f, %.3f), its channel from x = %.2f um" [$inst getName] \
+            [um [$box xMin]] [um [$box yMin]] [lindex $channel 0]]
+    }
+} else {
+    error "floorplan: XLAT_TEMPLATE_CHANNELS is shared or apart, not $template_mode"
+}
 
 # Lay the payload FIFO pairs flush with the south edge, clear of the ingress strip
 set ingress_strip 38.0
 set fifo_channel 8.0
-set x [expr {$core_llx + $ingress_strip}]
-set x [place_pair [lindex $fifos 0] [lindex $fifos 1] $x $core_lly $fifo_channel]
-place_pair [lindex $fifos 2] [lindex $fifos 3] [expr {$x + $pair_gap}] $core_lly $fifo_channel
+if {[info exists ::env(XLAT_FIFO_X)]} {
+    # Place each FIFO pair where the grade's drop analysis asks
+    lassign $::env(XLAT_FIFO_X) first_x second_x
+    place_pair [lindex $fifos 0] [lindex $fifos 1] $first_x $core_lly $fifo_channel
+    place_pair [lindex $fifos 2] [lindex $fifos 3] $second_x $core_lly $fifo_channel
+} else {
+    set x [expr {$core_llx + $ingress_strip}]
+    set x [place_pair [lindex $fifos 0] [lindex $fifos 1] $x $core_lly $fifo_channel]
+    place_pair [lindex $fifos 2] [lindex $fifos 3] [expr {$x + $pair_gap}] $core_lly $fifo_channel
+}
 
 # Give every macro a halo
 set halo 2.0
@@ -169,7 +200,8 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
 # since taps and end caps stand in them.
 set fan_out 12.0
 set template_box [[lindex $templates 0] getBBox]
-create_blockage -region [list [um [$template_box xMin]] [expr {[um [$template_box yMin]] - $fan_out}] \
+set fan_out_x1 [expr {$template_mode eq "apart" ? [lindex $template_channels 0 0] : [um [$template_box xMin]]}]
+create_blockage -region [list $fan_out_x1 [expr {[um [$template_box yMin]] - $fan_out}] \
     [um [[[lindex $templates 1] getBBox] xMax]] [um [$template_box yMin]]] -soft
 set margin_keepout 4.0
 foreach band [list \
@@ -227,27 +259,43 @@ puts "floorplan: keep-out $keepout, $cut rows cut"
 # 25 fF take no long wire.
 set west_box [[lindex $templates 0] getBBox]
 set east_box [[lindex $templates 1] getBBox]
+set template_bottom [um [$west_box yMin]]
+if {$template_mode eq "shared"} {
+    set template_gaps [list [list [um [$west_box xMax]] [um [$east_box xMin]]]]
+} else {
+    set template_gaps [lmap channel $template_channels { list [lindex $channel 0] [lindex $channel 2] }]
+}
 set clock_rows 1.08
-set cut [cut_rows [um [$west_box xMax]] [expr {[um [$west_box yMin]] - $halo}] [um [$east_box xMin]] \
-    [expr {$core_ury - $clock_rows}]]
-puts [format "floorplan: template channel %.2f to %.2f um, %d rows cut" [um [$west_box xMax]] [um [$east_box xMin]] $cut]
-
-# Thin the cells below the template channel's mouth
-# Every route from the channel's pins leaves through its south end, and cells packed under it took the
-# vertical tracks there.
-set mouth_x1 [expr {[um [$west_box xMax]] - 3.0}]
-set mouth_x2 [expr {[um [$east_box xMin]] + 3.0}]
-set mouth_y2 [expr {[um [$west_box yMin]] - $halo}]
-create_blockage -region [list $mouth_x1 [expr {$mouth_y2 - 12.0}] $mouth_x2 $mouth_y2] -max_density 40
-puts [format "floorplan: cells held to 40%% from x = %.2f to %.2f um below the template channel" $mouth_x1 $mouth_x2]
-
-# Block the clock rows until the tree is built
-# Placement otherwise fills them, and flow/cts.tcl takes the blockage off. It stops short of the end caps that
-# tapcell puts at the halos, since a fixed cell under a blockage fails the placement check.
 set tap_width [um [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]]
-set clock_rows_x1 [expr {[um [$west_box xMax]] + $::env(MACRO_ROWS_HALO_X) + 2 * $tap_width}]
-set clock_rows_x2 [expr {[um [$east_box xMin]] - $::env(MACRO_ROWS_HALO_X) - 2 * $tap_width}]
-create_blockage -region [list $clock_rows_x1 [expr {$core_ury - $clock_rows}] $clock_rows_x2 $core_ury]
+foreach gap $template_gaps {
+    lassign $gap gap_x1 gap_x2
+    set cut [cut_rows $gap_x1 [expr {$template_bottom - $halo}] $gap_x2 [expr {$core_ury - $clock_rows}]]
+    puts [format "floorplan: template channel %.2f to %.2f um, %d rows cut" $gap_x1 $gap_x2 $cut]
+
+    # Thin the cells below the template channel's mouth
+    # Every route from the channel's pins leaves through its south end, and cells packed under it took the
+    # vertical tracks there.
+    set mouth_x1 [expr {$gap_x1 - 3.0}]
+    set mouth_x2 [expr {$gap_x2 + 3.0}]
+    set mouth_y2 [expr {$template_bottom - $halo}]
+
+    # Stop the mouth short of the end caps of a macro that runs on down beside it
+    foreach inst [concat $tags $contexts] {
+        set box [$inst getBBox]
+        if {[um [$box xMax]] > $mouth_x1 && [um [$box xMin]] < $gap_x1 && [um [$box yMin]] < $mouth_y2} {
+            set mouth_x1 [expr {[um [$box xMax]] + $::env(MACRO_ROWS_HALO_X) + 2 * $tap_width}]
+        }
+    }
+    create_blockage -region [list $mouth_x1 [expr {$mouth_y2 - 12.0}] $mouth_x2 $mouth_y2] -max_density 40
+    puts [format "floorplan: cells held to 40%% from x = %.2f to %.2f um below the template channel" $mouth_x1 $mouth_x2]
+
+    # Block the clock rows until the tree is built
+    # Placement otherwise fills them, and flow/cts.tcl takes the blockage off. It stops short of the end caps
+    # that tapcell puts at the halos, since a fixed cell under a blockage fails the placement check.
+    set clock_rows_x1 [expr {$gap_x1 + $::env(MACRO_ROWS_HALO_X) + 2 * $tap_width}]
+    set clock_rows_x2 [expr {$gap_x2 - $::env(MACRO_ROWS_HALO_X) - 2 * $tap_width}]
+    create_blockage -region [list $clock_rows_x1 [expr {$core_ury - $clock_rows}] $clock_rows_x2 $core_ury]
+}
 
 # Order ports by name, then by bit
 proc ports_in_order {patterns} {

@@ -56,6 +56,22 @@ set first [expr {$middle + 2.7 * ceil(($fifo_x1 - $core_x - $middle) / 2.7)}]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset $first \
     -number_of_straps [expr {int(($fifo_x2 - $core_x - $first) / 2.7) + 1}]
 
+# Add M6 and M7 straps over the FIFOs in the 1.2 GHz grade
+# At 1.2 GHz the FIFO lanes' pins are the grid's worst point. The added straps lie midway between the others,
+# M7 across the FIFOs' width and M6 across their height.
+if {[info exists ::env(XLAT_FIFO_STRAPS)] && $::env(XLAT_FIFO_STRAPS)} {
+    set fifo_y2 [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] eq "fakeregfile_64x64" ? [[$inst getBBox] yMax] / double($dbu) : 0}
+    }]]
+    set m7_middle [expr {1.0 + 2.7}]
+    set m7_first [expr {$m7_middle + 5.4 * ceil(($fifo_x1 - $core_x - $m7_middle) / 5.4)}]
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset $m7_first \
+        -number_of_straps [expr {int(($fifo_x2 - $core_x - $m7_first) / 5.4) + 1}]
+    set m6_middle [expr {0.513 + 2.7}]
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_middle \
+        -number_of_straps [expr {int(($fifo_y2 - $core_y - $m6_middle) / 5.4) + 1}]
+}
+
 # Join the layers
 # Above M6 the default via arrays break the deck's cut spacing, hence the cut pitches.
 add_pdn_connect -grid core -layers {M1 M2}

@@ -91,6 +91,47 @@ if {![llength $tag_outputs] || ![llength $context_enables]} {
 add_report $out "tag rd_out to context ce_in, slow corner" -path_delay max -scenes slow \
     -through $tag_outputs -to $context_enables -group_path_count 1 -fields {slew capacitance fanout}
 
+# Sort the failing setup ends by class
+# The classes are the long paths of the 1.2 GHz grade's plan: tag output to context enable, the
+# translator's one's complement sums, the 64-bit counters and the ports. Other ends go by their unit.
+proc path_class {start end} {
+    if {[string match *u_tag_ram* $start] && [string match *u_context_ram* $end]} {
+        return tag_to_context
+    } elseif {[regexp {^u_translator\.(checksum|l4_delta|header_partial|delta_partial)_q} $end]} {
+        return translator_sums
+    } elseif {[regexp {^u_register_file\.counter_q} $end]} {
+        return counters
+    } elseif {![string match */* $start] || ![string match */* $end]} {
+        return ports
+    }
+    return "other [lindex [split $end .] 0]"
+}
+set class_limit 10000
+set class_ends [find_timing_paths -path_delay max -scenes slow -group_path_count $class_limit -endpoint_path_count 1 \
+    -slack_max 0.0]
+set class_worst [dict create]
+set class_count [dict create]
+foreach path_end $class_ends {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    set class [path_class $start $end]
+    dict incr class_count $class
+    if {![dict exists $class_worst $class] || $slack < [lindex [dict get $class_worst $class] 0]} {
+        dict set class_worst $class [list $slack $start $end]
+    }
+}
+set class_lines {}
+foreach class [lsort [dict keys $class_count]] {
+    lassign [dict get $class_worst $class] slack start end
+    lappend class_lines [format "%-26s %6d ends, worst %8.1f ps, %s to %s" $class [dict get $class_count $class] $slack \
+        $start $end]
+}
+set channel [open $out a]
+puts $channel "\n==== failing setup ends by class, slow corner ([llength $class_ends] ends, at most $class_limit read)"
+puts $channel [join $class_lines \n]
+close $channel
+
 # Read the clock slews at the macros and the registers, once the tree is built
 set macro_names {}
 foreach inst [$block getInsts] {
@@ -205,6 +246,9 @@ report_design_area >> $out
 puts "report: $summary"
 puts "report: cells by class: $class_line"
 puts "report: hold buffers by path end: $hold_line"
+foreach line $class_lines {
+    puts "report: failing setup, $line"
+}
 puts "report: flavours L [dict get $flavours L], R [dict get $flavours R], SL [dict get $flavours SL]"
 puts [format "report: clock slew, worst register pin %.1f ps, worst macro pin %.1f ps" $register_slew \
     [tcl::mathfunc::max 0 {*}[lmap line $macro_slews { lindex $line 1 }]]]

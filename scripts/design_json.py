@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+FAST_PERIOD_NS = 0.832
 
 
 def read_list(path):
@@ -55,9 +56,30 @@ def build(args):
     return json.dumps(design, indent=2) + "\n"
 
 
+def grade(text):
+    # Retime the description for the 1.2 GHz grade, with the grade's layout settings and constraints
+    design = json.loads(text)
+    clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
+    if len(clocks) != 1:
+        sys.exit("design_json: the description has no single clk entry")
+    clocks[0]["period_ns"] = FAST_PERIOD_NS
+    clocks[0]["target_ns"] = FAST_PERIOD_NS
+    design["flow"] = {"config": "flow/config_fast.mk", "sdc": ["constraints/xlat_fast_func.sdc"]}
+    return json.dumps(design, indent=2) + "\n"
+
+
+def compare(path, text):
+    if path.read_text() != text:
+        print(f"design_json: {path.name} is out of date, run make design-json")
+        return False
+    print(f"design_json: {path.name} is up to date")
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", type=Path, default=ROOT / "design.json")
+    parser.add_argument("--fast-design", type=Path, default=ROOT / "design_fast.json")
     parser.add_argument("--rtl-list", type=Path, default=ROOT / "rtl/files.f")
     parser.add_argument("--bench-list", type=Path, default=ROOT / "tb/bench.f")
     parser.add_argument("--sim-make", type=Path, default=ROOT / "tools/sim.mk")
@@ -65,14 +87,15 @@ def main():
     args = parser.parse_args()
 
     text = build(args)
+    fast_text = grade(text)
     if args.check:
-        if args.design.read_text() != text:
-            print(f"design_json: {args.design.name} is out of date, run make design-json")
+        results = [compare(args.design, text), compare(args.fast_design, fast_text)]
+        if not all(results):
             sys.exit(1)
-        print(f"design_json: {args.design.name} is up to date")
         return
     args.design.write_text(text)
-    print(f"design_json: wrote {args.design.name}")
+    args.fast_design.write_text(fast_text)
+    print(f"design_json: wrote {args.design.name} and {args.fast_design.name}")
 
 
 if __name__ == "__main__":
