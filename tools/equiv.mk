@@ -8,7 +8,8 @@ EQUIV_JOB := $(XLAT_ROOT)/tools/equiv_job.yaml
 EQUIV_STAGES := $(SYNTH_DIR)/stages
 EQUIV_SYNTH_NETLIST := $(SYNTH_DIR)/xlat.v
 EQUIV_PLACED_NETLIST := $(RESULTS)/3_place.v
-EQUIV_BAD_NETLIST := $(XLAT_ROOT)/build/equiv/bad_place.v
+EQUIV_ROOT := $(XLAT_ROOT)/build/equiv$(VARIANT_SUFFIX)
+EQUIV_BAD_NETLIST := $(EQUIV_ROOT)/bad_place.v
 EQUIV_SCAN_OUTPUTS := scan_out
 
 # Read the libraries that synthesis maps to, macros last
@@ -30,7 +31,7 @@ EQUIV_X_FINDINGS := ^(x|z|undriven|full_case|parallel_case)[[:space:]]
 # Every x of the reference stays free, so a finding that leaves a value unknown stops the run before the proof.
 # The run goes in the real path of the build folder, since the checker refuses a path through a symbolic link.
 define equiv_run
-	@set -e; root=$$(mkdir -p $(XLAT_ROOT)/build/equiv && cd $(XLAT_ROOT)/build/equiv && pwd -P); \
+	@set -e; root=$$(mkdir -p $(EQUIV_ROOT) && cd $(EQUIV_ROOT) && pwd -P); \
 	test -n "$$root"; work=$$root/$(1); rm -rf $$work; mkdir -p $$work/in; cd $$work; \
 	echo "equiv $(1): writing the reference from $(words $(RTL_SOURCES)) RTL files"; \
 	test -f $(2) || { echo "equiv $(1): FAIL, $(2) is missing"; exit 1; }; \
@@ -92,7 +93,7 @@ equiv-bad: $(RESULTS)/3_place.odb
 # Take the spare entries out of the head queue in a copy of the RTL, and expect the reference's unknowns to stop
 # the run before any proof
 EQUIV_X_PATCH := $(XLAT_ROOT)/tests/cases/equiv_x_bad.patch
-EQUIV_X_RTL := $(XLAT_ROOT)/build/equiv/x_bad_rtl
+EQUIV_X_RTL := $(EQUIV_ROOT)/x_bad_rtl
 
 .PHONY: equiv-x-bad
 equiv-x-bad: $(EQUIV_SYNTH_NETLIST)
