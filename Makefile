@@ -16,6 +16,7 @@ FUNC_SDC := $(XLAT_ROOT)/constraints/xlat_func.sdc
 SHIFT_SDC := $(XLAT_ROOT)/constraints/xlat_shift.sdc
 FLOW_CONFIG := $(XLAT_ROOT)/flow/config.mk
 SIGNOFF_CONFIG := signoff/xlat.toml
+SIGNOFF_OUT := build/signoff/full
 VARIANT_SUFFIX :=
 UTILIZATION_BAND := 44 52
 else ifeq ($(FLOW_VARIANT),fast)
@@ -24,6 +25,7 @@ FUNC_SDC := $(XLAT_ROOT)/constraints/xlat_fast_func.sdc
 SHIFT_SDC := $(XLAT_ROOT)/constraints/xlat_fast_shift.sdc
 FLOW_CONFIG := $(XLAT_ROOT)/flow/config_fast.mk
 SIGNOFF_CONFIG := signoff/xlat_fast.toml
+SIGNOFF_OUT := build/signoff/fast
 VARIANT_SUFFIX := _fast
 UTILIZATION_BAND := 44 58
 else
@@ -192,7 +194,7 @@ include $(XLAT_ROOT)/handoff.mk
 include $(XLAT_ROOT)/eco/monitor.mk
 
 # Own checks beside sign-off
-SIGNOFF_REPORT ?= $(XLAT_ROOT)/build/signoff/full/report.json
+SIGNOFF_REPORT ?= $(XLAT_ROOT)/$(SIGNOFF_OUT)/report.json
 
 check-slvt:
 	python3 $(XLAT_ROOT)/scripts/check_slvt.py $(RESULTS)/6_final.v
@@ -226,6 +228,10 @@ clean:
 		$(XLAT_BUILD)/scan_chains.txt $(XLAT_BUILD)/scan_chains_cts.txt $(XLAT_BUILD)/handoff $(XLAT_BUILD)/cases \
 		$(XLAT_ROOT)/build/handoff_check $(XLAT_BUILD)/handoff_monitor $(XLAT_ROOT)/build/handoff_check_monitor \
 		$(XLAT_ROOT)/build/monitor_check
+
+# Run a target on the 1.2 GHz grade
+fast-%:
+	@$(MAKE) --no-print-directory FLOW_VARIANT=fast $*
 
 # Testbench, continuous-integration and check targets
 include $(XLAT_ROOT)/tools/sim.mk

@@ -7,13 +7,14 @@ CI_MUTANTS ?= 1
 SIGNOFF ?= signoff
 CHECK_OPENROAD ?= $(shell command -v openroad)
 CI_LOGS := $(XLAT_ROOT)/build/ci
-CHECK_CASES := $(XLAT_ROOT)/build/checks
+CHECK_CASES := $(XLAT_ROOT)/build/checks$(VARIANT_SUFFIX)
 PLACED_DEF := $(RESULTS)/3_place.def
 
 CI_JOBS ?= 3
 CI_MUTANT_THREADS ?= 6
 CI_STEPS := design-json-check design-json-bad floorplan signoff-bench $(if $(filter 1,$(CI_MUTANTS)),signoff-mutants) place \
-	check-placed check-placed-bad check-floorplan check-floorplan-bad equiv equiv-bad equiv-x-bad signoff-early
+	check-placed check-placed-bad check-floorplan check-floorplan-bad equiv equiv-bad equiv-x-bad signoff-early \
+	$(addprefix fast-,floorplan signoff-bench place check-placed check-floorplan equiv signoff-early)
 
 # Every step gets the same thread counts, so that the flow's input stamps match from step to step
 CI_STEP_MAKE = $(MAKE) --no-print-directory FLOW_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS) CI_THREADS=$(CI_THREADS)
@@ -54,6 +55,8 @@ CI_AFTER_FLOORPLAN := signoff-bench signoff-mutants place equiv-x-bad
 CI_AFTER_PLACE := check-placed check-placed-bad check-floorplan check-floorplan-bad equiv equiv-bad signoff-early
 $(addprefix ci-step-,$(CI_AFTER_FLOORPLAN)): ci-step-floorplan
 $(addprefix ci-step-,$(CI_AFTER_PLACE)): ci-step-place
+$(addprefix ci-step-fast-,$(CI_AFTER_FLOORPLAN)): ci-step-fast-floorplan
+$(addprefix ci-step-fast-,$(CI_AFTER_PLACE)): ci-step-fast-place
 ci-steps: $(addprefix ci-step-,$(CI_STEPS))
 
 # Write the design description from the file lists and the bench runs
@@ -75,10 +78,10 @@ design-json-bad:
 # $(1) is the options, $(2) the output folder below build/signoff, $(3) the threads if not $(CI_THREADS).
 define signoff_run
 	@mkdir -p $(XLAT_ROOT)/build/signoff; set -o pipefail; status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(1) -j $(or $(3),$(CI_THREADS)) --out build/signoff/$(2) 2>&1 \
-		| tee $(XLAT_ROOT)/build/signoff/$(2).log || status=$$?; \
-	verdict=$$(grep -E '^SIGNOFF ' $(XLAT_ROOT)/build/signoff/$(2).log | tail -n 1 | cut -d' ' -f2); \
-	echo "signoff-check: $(2) ended $${verdict:-with no verdict}, exit $$status"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(1) -j $(or $(3),$(CI_THREADS)) --out build/signoff/$(2)$(VARIANT_SUFFIX) 2>&1 \
+		| tee $(XLAT_ROOT)/build/signoff/$(2)$(VARIANT_SUFFIX).log || status=$$?; \
+	verdict=$$(grep -E '^SIGNOFF ' $(XLAT_ROOT)/build/signoff/$(2)$(VARIANT_SUFFIX).log | tail -n 1 | cut -d' ' -f2); \
+	echo "signoff-check: $(2)$(VARIANT_SUFFIX) ended $${verdict:-with no verdict}, exit $$status"; \
 	case "$$verdict" in PASS|PARTIAL) test $$status -eq 0 ;; *) exit 1 ;; esac
 endef
 

@@ -1,15 +1,15 @@
 # Hand-off views of xlat for the top level
 
-# The layout is a flow variant's final files (base is the released flow, monitor the M8 opening), and the
-# drop and power reports come from the sign-off folder of the same layout.
-HANDOFF_VARIANT ?= base
+# The layout is a flow variant's final files (base is the released flow, monitor the M8 opening, fast the
+# 1.2 GHz grade), and the drop and power reports come from the sign-off folder of the same layout.
+HANDOFF_VARIANT ?= $(FLOW_VARIANT)
 HANDOFF_RESULTS := $(XLAT_BUILD)/results/asap7/xlat/$(HANDOFF_VARIANT)
 HANDOFF_SUFFIX := $(if $(filter base,$(HANDOFF_VARIANT)),,_$(HANDOFF_VARIANT))
 HANDOFF := $(XLAT_BUILD)/handoff$(HANDOFF_SUFFIX)
-VIEW_SDC := $(XLAT_BUILD)/objects/xlat_views.sdc
+VIEW_SDC := $(XLAT_BUILD)/objects/xlat_views$(HANDOFF_SUFFIX).sdc
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
-SIGNOFF_DIR ?= $(XLAT_ROOT)/build/signoff/full
+SIGNOFF_DIR ?= $(XLAT_ROOT)/$(SIGNOFF_OUT)
 SIGNOFF_HANDOFF_FILES := report.json ir/VDD.log ir/VSS.log ir/VDD.voltage.csv ir/VSS.voltage.csv \
 	power/power.log power/instances.tsv
 
@@ -37,7 +37,7 @@ handoff: $(HANDOFF_RESULTS)/6_final.gds
 	for mode in $(HANDOFF_MODES); do \
 		for corner in $(HANDOFF_CORNERS); do \
 			$(call PNR_RUN,$(FLOW_SCRIPTS)/handoff_timing.tcl,handoff_$${mode}_$$corner) XLAT_CORNER=$$corner \
-				XLAT_MODE=$$mode XLAT_MODE_SDC=$(XLAT_ROOT)/constraints/xlat_$$mode.sdc XLAT_HANDOFF=$(HANDOFF) \
+				XLAT_MODE=$$mode XLAT_MODE_SDC=$$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi) XLAT_HANDOFF=$(HANDOFF) \
 				FLOW_VARIANT=$(HANDOFF_VARIANT) || exit 1; \
 		done; \
 	done

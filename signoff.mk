@@ -4,8 +4,8 @@ SIGNOFF_SIM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(SIGNOFF_SIM_ROOT)/tools/signoff_sim.mk
 
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
-SCAN_CHAINS ?= $(XLAT_BUILD)/scan_chains_cts.txt
-SCAN_BUILD := $(SIGNOFF_SIM_ROOT)/build/scan
+SCAN_CHAINS ?= $(VARIANT_BUILD)/scan_chains_cts.txt
+SCAN_BUILD := $(SIGNOFF_SIM_ROOT)/build/scan$(VARIANT_SUFFIX)
 SCAN_BENCH := $(SIGNOFF_SIM_ROOT)/tb/scan/xlat_scan_tb.sv
 SCAN_BAD_CHAIN := 3
 SCAN_BAD_POSITIONS := 400 900
@@ -20,7 +20,7 @@ XCHECK_BENCH := $(SIGNOFF_SIM_ROOT)/tb/reset/xlat_xcheck_tb.sv
 XCHECK_MODELS := $(SIM_MODELS)/xlat_model_faults_pkg.sv \
 	$(filter-out %/xlat_model_faults_pkg.sv,$(wildcard $(SIM_MODELS)/*.sv))
 XCHECK_PATCH := $(SIGNOFF_SIM_ROOT)/tests/cases/xcheck_no_tvalid_reset.patch
-XCHECK_NETLIST_BUILD := $(XCHECK_BUILD)/netlist
+XCHECK_NETLIST_BUILD := $(XCHECK_BUILD)/netlist$(VARIANT_SUFFIX)
 XCHECK_UNKNOWNS := $(SIGNOFF_SIM_ROOT)/tb/reset/xlat_netlist_unknowns.txt
 XCHECK_BAD_UNKNOWNS := $(SIGNOFF_SIM_ROOT)/tests/cases/xcheck_bad_unknowns.txt
 XCHECK_BAD_NETLIST := $(SIGNOFF_SIM_ROOT)/tests/cases/make_xcheck_bad_netlist.py
@@ -185,38 +185,98 @@ xcheck-netlist-bad:
 
 # Whole sign-off
 # Every step runs, and the target fails at the end if any failed. The released layout is signed off first, then
-# the M8 opening for the monitor with its own configuration. SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
+# the M8 opening for the monitor with its own configuration, and beside them the 1.2 GHz grade with its own.
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_OPTIONS ?=
 SIGNOFF_STEPS := eco signoff-run handoff check-handoff check-handoff-bad check-slvt check-drop check-floorplan-final \
-	scan-sim xcheck xcheck-netlist test-signoff-checks scan-sim-bad xcheck-bad xcheck-netlist-bad \
-	monitor signoff-run-monitor check-drop-monitor check-floorplan-monitor compare-drop-monitor handoff-monitor \
-	check-handoff-monitor check-monitor-window check-monitor-window-bad
+	scan-sim xcheck xcheck-netlist test-signoff-checks scan-sim-bad xcheck-bad xcheck-netlist-bad check-clock-tree \
+	check-clock-tree-bad monitor signoff-run-monitor check-drop-monitor check-floorplan-monitor compare-drop-monitor \
+	handoff-monitor check-handoff-monitor check-monitor-window check-monitor-window-bad
+GRADE_STEPS := $(addprefix fast-,eco signoff-run handoff check-handoff check-slvt check-drop check-floorplan-final \
+	scan-sim xcheck-netlist check-clock-tree)
+COMPARE_STEPS := check-pins-fast check-pins-fast-bad check-monitor-window-fast
 SIGNOFF_LOGS := $(SIGNOFF_SIM_ROOT)/build/signoff-steps
 
-.PHONY: signoff signoff-run check-floorplan-final
+.PHONY: signoff signoff-run check-floorplan-final signoff-released signoff-grade signoff-compare
 
+# Run the released layouts' steps and the grade's side by side, each lane in its order, then compare the grades
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/summary.txt; passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-		echo "signoff: $$step"; start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then verdict=PASS; passed=$$((passed + 1)); \
-		else verdict=FAIL; failed=$$((failed + 1)); tail -n 20 $(SIGNOFF_LOGS)/$$step.log | sed 's/^/  | /'; fi; \
-		printf "%-4s  %-24s %5d s\n" $$verdict $$step $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_LOGS)/summary.txt; \
-	done; \
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/summary*.txt; \
+	$(MAKE) --no-print-directory -j 2 signoff-released signoff-grade; \
+	$(MAKE) --no-print-directory signoff-compare; \
+	cat $(SIGNOFF_LOGS)/summary_released.txt $(SIGNOFF_LOGS)/summary_grade.txt $(SIGNOFF_LOGS)/summary_compare.txt \
+		> $(SIGNOFF_LOGS)/summary.txt; \
 	cat $(SIGNOFF_LOGS)/summary.txt; \
+	passed=$$(grep -c '^PASS' $(SIGNOFF_LOGS)/summary.txt); failed=$$(grep -vc '^PASS' $(SIGNOFF_LOGS)/summary.txt); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$passed -eq $(words $(SIGNOFF_STEPS) $(GRADE_STEPS) $(COMPARE_STEPS))
+
+# Run one lane's steps, each into its log, and list their verdicts
+# $(1) names the lane, $(2) is its steps. Every step runs, and a failed one stops none of the rest.
+define signoff_lane
+	@rm -f $(SIGNOFF_LOGS)/summary_$(1).txt; \
+	for step in $(2); do \
+		echo "signoff: $$step"; start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then verdict=PASS; \
+		else verdict=FAIL; tail -n 20 $(SIGNOFF_LOGS)/$$step.log | sed 's/^/  | /'; fi; \
+		printf "%-4s  %-28s %5d s\n" $$verdict $$step $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_LOGS)/summary_$(1).txt; \
+	done
+endef
+
+signoff-released:
+	$(call signoff_lane,released,$(SIGNOFF_STEPS))
+
+signoff-grade:
+	$(call signoff_lane,grade,$(GRADE_STEPS))
+
+signoff-compare:
+	$(call signoff_lane,compare,$(COMPARE_STEPS))
 
 # Run the sign-off command on the final layout
 # An open verdict passes here only when every failing item is on signoff/pending.
 signoff-run: eco
 	@mkdir -p $(SIGNOFF_SIM_ROOT)/build/signoff; set -o pipefail; \
-	signoff run signoff/xlat.toml --out build/signoff/full -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) 2>&1 \
-		| tee $(SIGNOFF_SIM_ROOT)/build/signoff/full.log
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) 2>&1 \
+		| tee $(SIGNOFF_SIM_ROOT)/$(SIGNOFF_OUT).log
 
 # Hold the final layout to the floorplan targets
 # The layout is judged as it stands: an ECO here would read the sign-off command's new parasitics and change
 # the layout that the command has just passed.
 check-floorplan-final:
 	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(RESULTS)/6_final.def FLOORPLAN_CHAINS=$(SCAN_CHAINS)
+
+# Compare the grade's abstract with the released one
+# The reference is release 1.2's current hand-off, the M8 opening, so both abstracts carry the same opening.
+PINS_REFERENCE := $(XLAT_BUILD)/handoff_monitor/xlat.lef
+PINS_CANDIDATE := $(XLAT_BUILD)/handoff_fast/xlat.lef
+PINS_BAD := $(SIGNOFF_SIM_ROOT)/build/pins
+PINS_BAD_PIN := s_axis_tdata[100]
+PIN_CHECK := python3 $(SIGNOFF_SIM_ROOT)/scripts/check_pin_identity.py --reference $(PINS_REFERENCE)
+
+.PHONY: check-pins-fast check-pins-fast-bad check-monitor-window-fast
+
+check-pins-fast:
+	$(PIN_CHECK) --candidate $(PINS_CANDIDATE)
+
+# Move one pin by a track, cut the abstract short and name a missing one, and expect each to be caught
+check-pins-fast-bad:
+	@rm -rf $(PINS_BAD); mkdir -p $(PINS_BAD)
+	python3 $(SIGNOFF_SIM_ROOT)/tests/cases/make_moved_pin_lef.py $(PINS_CANDIDATE) $(PINS_BAD)/moved_pin.lef --pin '$(PINS_BAD_PIN)'
+	@$(PIN_CHECK) --candidate $(PINS_BAD)/moved_pin.lef > $(PINS_BAD)/moved_pin.log; status=$$?; cat $(PINS_BAD)/moved_pin.log; \
+	if [ $$status -eq 0 ] || ! grep -qF 'FAIL  signal-pins              1 differ: $(PINS_BAD_PIN) (shapes),' $(PINS_BAD)/moved_pin.log \
+		|| [ $$(grep -c '^FAIL' $(PINS_BAD)/moved_pin.log) -ne 1 ]; then \
+		echo "FAIL  check-pins-fast-bad: the moved pin $(PINS_BAD_PIN) was not caught alone"; exit 1; fi
+	@head -c 5000000 $(PINS_CANDIDATE) > $(PINS_BAD)/truncated.lef
+	@$(PIN_CHECK) --candidate $(PINS_BAD)/truncated.lef > $(PINS_BAD)/truncated.log; status=$$?; cat $(PINS_BAD)/truncated.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL  read/candidate .*the file ends inside' $(PINS_BAD)/truncated.log; then \
+		echo "FAIL  check-pins-fast-bad: the truncated abstract was not caught"; exit 1; fi
+	@$(PIN_CHECK) --candidate $(PINS_BAD)/missing.lef > $(PINS_BAD)/missing.log; status=$$?; cat $(PINS_BAD)/missing.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL  read/candidate ' $(PINS_BAD)/missing.log; then \
+		echo "FAIL  check-pins-fast-bad: the missing abstract was not caught"; exit 1; fi
+	@echo "PASS  check-pins-fast-bad: a pin moved by a track, a truncated and a missing abstract all rejected"
+
+# Hold the grade's opening to the clear areas of the integration notes
+# The released layout's sums are those that the opening of release 1.2 recorded, which the grade never touches.
+check-monitor-window-fast:
+	$(call monitor_window_check,$(XLAT_BUILD)/handoff_fast/xlat.gds,$(XLAT_BUILD)/handoff_fast/xlat.lef,$(MONITOR_RESULTS)/released.sha256)

@@ -91,7 +91,7 @@ if {![llength $tag_outputs] || ![llength $context_enables]} {
 add_report $out "tag rd_out to context ce_in, slow corner" -path_delay max -scenes slow \
     -through $tag_outputs -to $context_enables -group_path_count 1 -fields {slew capacitance fanout}
 
-# Sort the failing setup ends by class
+# Sort the worst setup ends by class
 # The classes are the long paths of the 1.2 GHz grade's plan: tag output to context enable, the
 # translator's one's complement sums, the 64-bit counters and the ports. Other ends go by their unit.
 proc path_class {start end} {
@@ -106,17 +106,18 @@ proc path_class {start end} {
     }
     return "other [lindex [split $end .] 0]"
 }
-set class_limit 10000
-set class_ends [find_timing_paths -path_delay max -scenes slow -group_path_count $class_limit -endpoint_path_count 1 \
-    -slack_max 0.0]
+set class_limit 20000
+set class_ends [find_timing_paths -path_delay max -scenes slow -group_path_count $class_limit -endpoint_path_count 1]
 set class_worst [dict create]
 set class_count [dict create]
+set class_failing [dict create]
 foreach path_end $class_ends {
     set start [get_full_name [get_property $path_end startpoint]]
     set end [get_full_name [get_property $path_end endpoint]]
     set slack [get_property $path_end slack]
     set class [path_class $start $end]
     dict incr class_count $class
+    dict incr class_failing $class [expr {$slack < 0}]
     if {![dict exists $class_worst $class] || $slack < [lindex [dict get $class_worst $class] 0]} {
         dict set class_worst $class [list $slack $start $end]
     }
@@ -124,11 +125,11 @@ foreach path_end $class_ends {
 set class_lines {}
 foreach class [lsort [dict keys $class_count]] {
     lassign [dict get $class_worst $class] slack start end
-    lappend class_lines [format "%-26s %6d ends, worst %8.1f ps, %s to %s" $class [dict get $class_count $class] $slack \
-        $start $end]
+    lappend class_lines [format "%-26s %6d ends, %5d failing, worst %8.1f ps, %s to %s" $class [dict get $class_count $class] \
+        [dict get $class_failing $class] $slack $start $end]
 }
 set channel [open $out a]
-puts $channel "\n==== failing setup ends by class, slow corner ([llength $class_ends] ends, at most $class_limit read)"
+puts $channel "\n==== setup ends by class, slow corner (the worst [llength $class_ends] ends, at most $class_limit read)"
 puts $channel [join $class_lines \n]
 close $channel
 
@@ -247,7 +248,7 @@ puts "report: $summary"
 puts "report: cells by class: $class_line"
 puts "report: hold buffers by path end: $hold_line"
 foreach line $class_lines {
-    puts "report: failing setup, $line"
+    puts "report: setup by class, $line"
 }
 puts "report: flavours L [dict get $flavours L], R [dict get $flavours R], SL [dict get $flavours SL]"
 puts [format "report: clock slew, worst register pin %.1f ps, worst macro pin %.1f ps" $register_slew \
