@@ -99,7 +99,7 @@ proc path_class {start end} {
         return tag_to_context
     } elseif {[regexp {^u_translator\.(checksum|l4_delta|header_partial|delta_partial)_q} $end]} {
         return translator_sums
-    } elseif {[regexp {^u_register_file\.counter_q} $end]} {
+    } elseif {[regexp {^u_register_file\.g_counter} $end]} {
         return counters
     } elseif {![string match */* $start] || ![string match */* $end]} {
         return ports
