@@ -32,3 +32,8 @@ export SKIP_VT_SWAP = 1
 export XLAT_TEMPLATE_CHANNELS = apart
 export XLAT_FIFO_STRAPS = 1
 export POST_PDN_TCL = $(XLAT_FLOW)/monitor_opening.tcl
+
+# Repair on the routed layout
+# At 6 ps the grade's ECO left hold at FF 5.6 ps at sign-off, on a scan input of the APB slave, against
+# release 1.2's 6.5 ps. Ends under 7.5 ps are padded.
+export XLAT_ECO_HOLD_MARGIN = 7.5

@@ -32,8 +32,8 @@ puts "eco: parasitics of sign-off from $source"
 
 # Count what fails, hold by the repair's own margin
 # With sign-off's parasitics this timer reads hold as sign-off does, and the margin covers the new cells' wires,
-# which are estimated until they are routed.
-set ::hold_margin 6.0
+# which are estimated until they are routed. The 1.2 GHz grade sets its own margin (XLAT_ECO_HOLD_MARGIN).
+set ::hold_margin [expr {[info exists ::env(XLAT_ECO_HOLD_MARGIN)] ? $::env(XLAT_ECO_HOLD_MARGIN) : 6.0}]
 proc failures {} {
     set setup [sta::worst_slack_cmd max]
     set hold [sta::worst_slack_cmd min]
