@@ -296,6 +296,18 @@ test enable. In test, ``scan_mode`` selects each port reset directly.
 Eight scan chains shift at 100 MHz, seven on ``clk`` and one on ``pclk``.
 No chain crosses a domain or ends on a synchronizer's first stage.
 
+The 1.2 GHz grade runs ``clk`` at 832 ps, an even number of picoseconds so
+that a 1 ps simulation holds both half periods, and keeps this clock
+structure. Uncertainty, port delays, the APB and shift clocks are those of
+the 1.0 GHz block. The crossings and the port resets are bounded to one
+period of the destination's fast clock, 832 ps, in both modes, by the
+grade's own constraint files. The templates and the payload FIFOs keep
+their 50 ps lead on the registers, because their 1,096 inputs need about
+50 ps of hold. The plan allowed the tags to be clocked early and the
+contexts late for the tag-to-context path, but that path met 832 ps by 56 to
+68 ps at the placed trial with every macro of the lookup near the
+registers' mean arrival, so no skew is scheduled for it.
+
 Memories
 --------
 
@@ -366,6 +378,15 @@ below the placer's target density of 62%. A netlist that needs more than
 that does not fit the slot at a density that routes, and the grade is then
 stopped rather than the outline moved.
 
+The grade's macros stand where release 1.2 has them, with one change. The
+two template macros no longer share a channel. Both are placed R0 with their
+pins to the west, the low one against the east edge and the high one midway
+between it and the context macros, so that each has a 6.76 um channel of its
+own and each channel's mouth takes half of the 1,046 template pins. The
+shared channel's mouth had overflowed global routing by 70 tracks at 832
+ps. The FIFOs stay where they are, because moving their lanes between a VDD
+and a VSS bump site moves the worst drop from VDD to VSS (see Power grid).
+
 The layout as built is shown in the README's picture, with the cells
 coloured by unit. Only registers keep their unit's name after synthesis,
 so each other cell is shown in the unit of the nearest register.
@@ -415,6 +436,14 @@ cut is a metal-only ECO of the released layout (eco/monitor_window.tcl),
 reviewed with the design review's cases M1 and E1 to E5. Each remaining
 segment still meets M9 of its net through V8 arrays outside the footprint,
 and the other three VDD straps across the keep-out band carry its current.
+
+The 1.2 GHz grade draws about 1.2 times the power, and with this grid its
+drop at FIFO lane 2 would pass the limit. Its grid adds M6 straps midway
+between the others across the FIFOs' height and M7 straps midway between
+the others across their width, which cut the early VDD drop there by 11.7%
+at the grade's power. M8, M9 and the bumps are unchanged, and the grade's
+grid step cuts the same two M8 straps over the monitor's bump as the
+released opening, so both grades leave the top the same clear area.
 
 The drop limit is 3% per rail at 1.25 times the workload's power, which is
 2.4% at the workload's own power because static drop is linear in current.
@@ -483,6 +512,13 @@ Timing budgets
      - 1 ns maximum delay, no hold check
    * - APB ports
      - 10 ns − 4 ns outside
+
+At the 1.2 GHz grade's 832 ps the same budgets are 402 ps from the ingress
+ports, 302 ps to the egress ports and 487 ps from a tag output to a context
+enable (832 − 240 − 55 − 30 − 20), and the crossings and resets get 832 ps.
+Every path with less than 168 ps of slack at 1.0 GHz fails at 832 ps unless
+synthesis and repair shorten it, so the grade is synthesized and repaired
+at its own clock.
 
 The tag outputs sit at the pin edge of each tag macro and the context
 enables at the pin edge of each context macro, so the macros of one way are
