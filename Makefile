@@ -19,6 +19,7 @@ SIGNOFF_CONFIG := signoff/xlat.toml
 SIGNOFF_OUT := build/signoff/full
 VARIANT_SUFFIX :=
 UTILIZATION_BAND := 44 52
+CLOCK_NEAR_BAND := -50 50
 else ifeq ($(FLOW_VARIANT),fast)
 VARIANT_BUILD := $(XLAT_BUILD)/fast
 FUNC_SDC := $(XLAT_ROOT)/constraints/xlat_fast_func.sdc
@@ -28,6 +29,7 @@ SIGNOFF_CONFIG := signoff/xlat_fast.toml
 SIGNOFF_OUT := build/signoff/fast
 VARIANT_SUFFIX := _fast
 UTILIZATION_BAND := 44 58
+CLOCK_NEAR_BAND := -41.6 41.6
 else
 $(error FLOW_VARIANT is base or fast, not $(FLOW_VARIANT))
 endif
@@ -237,3 +239,4 @@ fast-%:
 include $(XLAT_ROOT)/tools/sim.mk
 include $(XLAT_ROOT)/ci.mk
 include $(XLAT_ROOT)/signoff.mk
+include $(XLAT_ROOT)/clock_checks.mk
