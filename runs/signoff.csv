@@ -16,6 +16,23 @@ xlat,setup_slack_ns,0.081796
 xlat,synth_cells,36130
 xlat,timed_endpoints,51020
 xlat,wire_length_um,531784
+xlat_fast,bench_ingress_gbps,307.7
+xlat_fast,bench_latency_cycles,14
+xlat_fast,bench_traffic_end_ns,10817.2
+xlat_fast,bench_traffic_start_ns,6956.8
+xlat_fast,cell_area_um2,7320.21
+xlat_fast,core_area_um2,35943.8
+xlat_fast,die_area_um2,37632.7
+xlat_fast,excepted_endpoints,328
+xlat_fast,exceptions,24
+xlat_fast,hold_slack_ns,0.006727
+xlat_fast,max_delays_ns,0.832
+xlat_fast,period_ns,0.832
+xlat_fast,power_mw,113.459
+xlat_fast,setup_slack_ns,0.019858
+xlat_fast,synth_cells,36641
+xlat_fast,timed_endpoints,51020
+xlat_fast,wire_length_um,515169
 xlat_monitor,bench_ingress_gbps,256
 xlat_monitor,bench_latency_cycles,14
 xlat_monitor,bench_traffic_end_ns,11610.5
