@@ -173,9 +173,29 @@ router's markers after detailed routing.
      - r13's layout
      - r13's layout
      - r14_bench_periods.rst
+   * - r15
+     - 1.2 GHz grade, placed trial: three attempts to global routing at 832 ps (release 1.2's settings; no flavour changes in repair; the grade's floorplan and grid), figures of the third
+     - +19.7
+     - 0
+     - +6.7
+     - 11 (1 at the end of the stage)
+     - not run
+     - 7,279
+     - 41,580
+     - r15_grade_placed_trial.rst
+   * - r16
+     - 1.2 GHz grade, routed with the ECO: sign-off FAIL on the record alone (hold at FF +5.6 ps), then with the ECO's 7.5 ps hold margin SIGNOFF PASS with ``--record``
+     - +19.9
+     - 0
+     - +6.7
+     - 11
+     - 0
+     - 7,320
+     - 41,824
+     - r16_grade_first_signoff.rst
 
 ``signoff.csv`` is generated: the sign-off command writes it in a run with
 ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), here run r11 for
-``xlat`` and run r13 for ``xlat_monitor``, and later runs are held to its
-figures. Run r14 renewed the bench figures of both with the new testbench,
+``xlat``, run r13 for ``xlat_monitor`` and run r16 for ``xlat_fast``, and
+later runs are held to its figures. Run r14 renewed the bench figures of both with the new testbench,
 and they came out unchanged.
