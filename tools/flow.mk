@@ -14,7 +14,9 @@ SYNTH_CMD = $(GATESYN) $(XLAT_ROOT)/tools/synth.tcl -root $(XLAT_ROOT) -filelist
 # and the HB delay cells, which mend hold with a third of the buffers.
 FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* INVxp*_ASAP7* HAxp*_ASAP7* MAJIxp*_ASAP7* \
 	NAND*xp*_ASAP7* NOR*xp*_ASAP7* XNOR*xp*_ASAP7* XOR*xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
-ORFS_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+# The stock flow's stage targets rely on the order in which they are named, so its make runs one job at a
+# time, also inside a parallel make.
+ORFS_CMD = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	OPENROAD_EXE=$(LAYPNR) YOSYS_EXE=$(shell command -v yosys) NUM_CORES=$(FLOW_THREADS) \
 	XLAT_SDC=$(XLAT_SDC) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
