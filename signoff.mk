@@ -218,7 +218,7 @@ define signoff_lane
 	@rm -f $(SIGNOFF_LOGS)/summary_$(1).txt; \
 	for step in $(2); do \
 		echo "signoff: $$step"; start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then verdict=PASS; \
+		if $(MAKE) --no-print-directory -j 1 $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then verdict=PASS; \
 		else verdict=FAIL; tail -n 20 $(SIGNOFF_LOGS)/$$step.log | sed 's/^/  | /'; fi; \
 		printf "%-4s  %-28s %5d s\n" $$verdict $$step $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_LOGS)/summary_$(1).txt; \
 	done
