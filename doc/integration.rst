@@ -943,3 +943,126 @@ of the two layouts are below.
      - 11.348 mV, 1.621%
      - 11.348 mV, 1.621%
      - 2.026%
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is a second implementation of the same RTL with ``clk``
+at 832 ps, for port groups that run at 307 Gb/s. It drops into the slot of
+the 1.0 GHz block: you can place either grade at the same offsets and
+orientations, and route to the same pins and bumps. Its sign-off
+configuration is signoff/xlat_fast.toml, ``make fast-handoff`` writes its
+views into ``build/flow/handoff_fast`` from the sign-off folder
+``build/signoff/fast``, and ``make fast-check-handoff`` reads them back. The
+files of the hand-off are those listed under Hand-off. Figures below are
+from run r16, the grade's recorded sign-off, unless another run is named.
+
+.. list-table:: What the grade keeps from the 1.0 GHz block
+   :header-rows: 1
+
+   * - Item
+     - As in release 1.2
+   * - outline and origin
+     - 235.44 x 159.84 um, the same core and rows
+   * - pins
+     - every port name, edge, layer, place and order; ``make check-pins-fast`` compares the grade's abstract with release 1.2's (every signal pin's shapes and order, the outline, the M9 and M8 supply metal outside the monitor's footprint, and the keep-out) and passes
+   * - keep-out and monitor opening
+     - the keep-out from (162.5, 62.5) to (187.5, 87.5) um, no M9 over the bump's footprint, and the two M8 straps cut from x = 165 to 185 um, drawn by the grid step; the clear areas of Process-monitor keep-out hold, and ``make check-monitor-window-fast`` passes on the grade's hand-off
+   * - bumps and top straps
+     - the same bump map and feed points, M8 and M9 straps
+   * - clocks, modes and port budgets
+     - ``clk`` and ``pclk``, ``func`` and ``shift``, 400 ps ingress, 500 ps egress, 4 ns APB, 30 and 8 ps of uncertainty
+   * - function and latency
+     - the same RTL, 14 cycles from first ingress to first egress beat
+
+.. list-table:: What differs
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz (release 1.2)
+     - 1.2 GHz grade
+   * - ``clk`` period
+     - 1000 ps
+     - 832 ps
+   * - bound of crossings and port resets
+     - 1.0 ns
+     - 832 ps, in both modes
+   * - line rate on back-to-back 128-byte packets
+     - 256.0 Gb/s
+     - 307.7 Gb/s
+   * - power at the workload, sign-off estimate
+     - 94.7 mW
+     - 113.5 mW
+   * - macro power counted for the drop
+     - 3 and 1.5 mW a macro
+     - 3.6 and 1.8 mW a macro
+   * - template macros
+     - a mirrored pair sharing a 10 um channel
+     - both R0, pins west, each with a 6.76 um channel of its own; the low template at the east edge, the high one from x = 159.52 um
+   * - grid
+     - as Power grid and bumps
+     - adds M6 straps across the payload FIFOs' height and M7 straps across their width, midway between the others
+   * - cells
+     - 41,465 placed, 7,280 um\ :sup:`2`
+     - 41,824, 7,320 um\ :sup:`2`, 9.4% SLVT
+
+Timing and drop
+~~~~~~~~~~~~~~~
+
+.. list-table:: Worst slack of the grade by mode and corner (ps), run r16
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +19.9
+     - +102.7
+     - +147.2
+     - +21.9
+     - +11.7
+     - +6.7
+   * - shift
+     - +585.8
+     - +670.3
+     - +714.7
+     - +21.9
+     - +11.7
+     - +6.7
+
+The ``clk`` insertion delay at the registers is 243.5 ps at SS, 177.9 ps at
+TT and 140.6 ps at FF (the grade's clock check). Templates arrive 22 to 58
+ps and FIFOs 15 to 44 ps before the registers' mean, tags and contexts
+within 19 ps of it, at every corner.
+
+.. list-table:: Drop of the grade per rail (estimate, the macros' power is assumed), run r16
+   :header-rows: 1
+
+   * - Rail
+     - At the workload
+     - At 1.25 times, derived
+     - Worst instance
+   * - VDD
+     - 15.74 mV, 2.25%
+     - 2.81%
+     - ``u_payload_fifo.g_lane[2].u_ram.u_ram`` at (72.06, 16.08) um
+   * - VSS
+     - 13.56 mV, 1.94%
+     - 2.42%
+     - ``u_lookup.tag_ways[0].u_tag_ram.u_ram`` at (7.63, 135.50) um
+
+The limit is the same 3% per rail at 1.25 times the workload. In a
+hierarchy the drop of the top adds to these figures.
+
+Two of the project's own checks do not pass on the grade's hand-off, and
+both stand in signoff/pending. The timing views read the hold of
+``apb_psel`` 13.0 ps (SS) below flat timing, on the safe side, because the
+timer that writes them times one cell of that path faster than the sign-off
+timer does. Time the APB inputs of this grade flat if the view leaves you
+short of hold there. At SS, five clock-gate clock pins see edges of up to
+66.0 ps, over the 60 ps that the project holds them to at every corner; at
+TT, where sign-off judges clock slew, the worst is 46.5 ps.
