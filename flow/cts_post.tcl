@@ -217,6 +217,62 @@ foreach entry $macro_clock_nets {
 report_worst_slack -max
 report_worst_slack -min
 
+# Sharpen the clock gates' edges in the 1.2 GHz grade
+# The grade holds every clock pin to 60 ps at every corner, and after routing five clock gates read up to 66 ps
+# at SS. A clock gate on a clock port's net gets a buffer of its own, a tree buffer that gives a clock gate an
+# edge slower than XLAT_CLOCK_PIN_SLEW goes one size up, and so does a clock gate whose own output is slower.
+if {[info exists ::env(XLAT_CLOCK_PIN_SLEW)]} {
+    set gate_slew $::env(XLAT_CLOCK_PIN_SLEW)
+    foreach port_name {clk pclk} {
+        set gate_pins {}
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $port_name]] -filter "direction == input"] {
+            if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+                lappend gate_pins $pin
+            }
+        }
+        if {[llength $gate_pins]} {
+            insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $gate_pins -buffer_name ${port_name}_gate_buffer \
+                -net_name ${port_name}_gate
+            puts "cts_post: [llength $gate_pins] clock gates on the $port_name port's net behind a buffer of their own"
+        }
+    }
+    estimate_parasitics -placement
+
+    # Size up the tree buffers ahead of slow clock gates
+    set buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    foreach pin [get_pins -quiet */CLK -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {![string match ICG* [get_property [get_property $pin instance] ref_name]] || $slew <= $gate_slew} {
+            continue
+        }
+        set driver [get_property [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] instance]
+        set master [get_property $driver ref_name]
+        set index [lsearch $buffer_sizes $master]
+        if {$index >= 0 && $index < [llength $buffer_sizes] - 1} {
+            replace_cell $driver [lindex $buffer_sizes [expr {$index + 1}]]
+            puts [format "cts_post: %s from %s to %s for %s, edge %.1f ps before" [get_full_name $driver] $master \
+                [lindex $buffer_sizes [expr {$index + 1}]] [get_full_name $pin] $slew]
+        }
+    }
+
+    # Size up the clock gates with a slow output
+    set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+    foreach pin [get_pins -quiet */GCLK] {
+        set inst [get_property $pin instance]
+        set master [get_property $inst ref_name]
+        set index [lsearch $gate_sizes $master]
+        set slew [get_property $pin slew_max]
+        if {$index < 0 || $index == [llength $gate_sizes] - 1 || $slew <= $gate_slew} {
+            continue
+        }
+        replace_cell $inst [lindex $gate_sizes [expr {$index + 1}]]
+        puts [format "cts_post: %s from %s to %s, its output edge %.1f ps before" [get_full_name $inst] $master \
+            [lindex $gate_sizes [expr {$index + 1}]] $slew]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Add the shift mode
 # There the port resets reach their synchronizers as tester inputs, a hold check that the functional
 # constraints leave out.
