@@ -367,13 +367,13 @@ trial (run r15) before routing.
    * - G2
      - Aligning every macro clock with the registers would take away the 50 ps hold lead of the templates and FIFOs, whose 1,096 inputs need about 50 ps of hold, and their hold buffers would crowd the template channel's mouth.
      - high
-     - Templates and FIFOs keep the lead of flow/cts_post.tcl. Tags and contexts stay at the registers' mean, since G1 needed no skew. The grade's ECO pads hold ends under 7.5 ps, because its first sign-off read +5.6 ps at FF, under release 1.2's +6.5 ps.
+     - Templates and FIFOs keep the lead of flow/cts_post.tcl. Tags and contexts stay at the registers' mean, since G1 needed no skew. The grade's ECO pads hold ends under 7.5 ps, because its first sign-off read +5.6 ps at FF, under release 1.2's +6.5 ps. In r17 templates arrive 27 to 67 ps and FIFOs 13 to 42 ps before the mean at every corner, and hold at FF is +8.1 ps.
      - ``make check-clock-tree`` on both grades (every macro's clock arrival against the registers' mean at each corner, with its bad case); hold at FF in r16 and r17
    * - G3
      - The floorplan check allows 48% plus 4 points and release 1.2 reads 51.7%, which leaves about 105 um\ :sup:`2` of cell area, while synthesis at 832 ps, SLVT and repair add area in the same core.
      - medium
      - The grade's band, 44% to 58% with its reason (the same outline for a drop-in, under the placer's target density), was written into the plan and the check before the grade's first synthesis (commit 36e3dfa). Cell area is counted at synthesis, placement and after hold repair.
-     - the grade's floorplan check in CI (``fast-check-floorplan``) and on its final layout (``fast-check-floorplan-final``); r15, r17
+     - the grade's floorplan check in CI (``fast-check-floorplan``) and on its final layout (``fast-check-floorplan-final``, 51.4% in r17); r15, r17
    * - G4
      - At 1.2 GHz release 1.2's grid would reach about 2.51% of VDD at the workload, over the 2.4% limit, at payload FIFO lane 2. Moving the lanes onto a VDD site moves the same distance to VSS, and the VDD site at (125, 25) um lies under the south pins.
      - medium

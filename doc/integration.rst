@@ -955,7 +955,7 @@ configuration is signoff/xlat_fast.toml, ``make fast-handoff`` writes its
 views into ``build/flow/handoff_fast`` from the sign-off folder
 ``build/signoff/fast``, and ``make fast-check-handoff`` reads them back. The
 files of the hand-off are those listed under Hand-off. Figures below are
-from run r16, the grade's recorded sign-off, unless another run is named.
+from run r17, the closing run of the grade's layout of commit ee70b68.
 
 .. list-table:: What the grade keeps from the 1.0 GHz block
    :header-rows: 1
@@ -991,7 +991,7 @@ from run r16, the grade's recorded sign-off, unless another run is named.
      - 256.0 Gb/s
      - 307.7 Gb/s
    * - power at the workload, sign-off estimate
-     - 94.7 mW
+     - 94.6 mW
      - 113.5 mW
    * - macro power counted for the drop
      - 3 and 1.5 mW a macro
@@ -1004,12 +1004,12 @@ from run r16, the grade's recorded sign-off, unless another run is named.
      - adds M6 straps across the payload FIFOs' height and M7 straps across their width, midway between the others
    * - cells
      - 41,465 placed, 7,280 um\ :sup:`2`
-     - 41,824, 7,320 um\ :sup:`2`, 9.4% SLVT
+     - 41,498, 7,317 um\ :sup:`2`, 9.5% SLVT
 
 Timing and drop
 ~~~~~~~~~~~~~~~
 
-.. list-table:: Worst slack of the grade by mode and corner (ps), run r16
+.. list-table:: Worst slack of the grade by mode and corner (ps), run r17
    :header-rows: 1
 
    * - Mode
@@ -1020,26 +1020,27 @@ Timing and drop
      - Hold TT
      - Hold FF
    * - func
-     - +19.9
-     - +102.7
-     - +147.2
-     - +21.9
-     - +11.7
-     - +6.7
+     - +23.9
+     - +104.7
+     - +149.3
+     - +33.9
+     - +18.8
+     - +8.1
    * - shift
-     - +585.8
-     - +670.3
-     - +714.7
-     - +21.9
-     - +11.7
-     - +6.7
+     - +583.5
+     - +668.7
+     - +713.7
+     - +33.0
+     - +18.8
+     - +8.1
 
-The ``clk`` insertion delay at the registers is 243.5 ps at SS, 177.9 ps at
-TT and 140.6 ps at FF (the grade's clock check). Templates arrive 22 to 58
-ps and FIFOs 15 to 44 ps before the registers' mean, tags and contexts
-within 19 ps of it, at every corner.
+The ``clk`` insertion delay at the registers is 241.6 ps at SS, 176.7 ps at
+TT and 139.8 ps at FF (the grade's clock check). Templates arrive 27 to 67
+ps and FIFOs 13 to 42 ps before the registers' mean, tags and contexts
+within 15 ps of it, at every corner. The worst clock pin reads 48.3 ps at
+SS, 38.5 ps at TT and 34.7 ps at FF.
 
-.. list-table:: Drop of the grade per rail (estimate, the macros' power is assumed), run r16
+.. list-table:: Drop of the grade per rail at 113.5 mW (estimate, the macros' power is assumed), run r17
    :header-rows: 1
 
    * - Rail
@@ -1051,18 +1052,16 @@ within 19 ps of it, at every corner.
      - 2.81%
      - ``u_payload_fifo.g_lane[2].u_ram.u_ram`` at (72.06, 16.08) um
    * - VSS
-     - 13.56 mV, 1.94%
+     - 13.57 mV, 1.94%
      - 2.42%
      - ``u_lookup.tag_ways[0].u_tag_ram.u_ram`` at (7.63, 135.50) um
 
 The limit is the same 3% per rail at 1.25 times the workload. In a
 hierarchy the drop of the top adds to these figures.
 
-Two of the project's own checks do not pass on the grade's hand-off, and
-both stand in signoff/pending. The timing views read the hold of
-``apb_psel`` 13.0 ps (SS) below flat timing, on the safe side, because the
+One of the project's own checks does not pass on the grade's hand-off, and
+it stands in signoff/pending. The timing views read the hold of
+``apb_psel`` 12.7 ps (SS) below flat timing, on the safe side, because the
 timer that writes them times one cell of that path faster than the sign-off
 timer does. Time the APB inputs of this grade flat if the view leaves you
-short of hold there. At SS, five clock-gate clock pins see edges of up to
-66.0 ps, over the 60 ps that the project holds them to at every corner; at
-TT, where sign-off judges clock slew, the worst is 46.5 ps.
+short of hold there.

@@ -306,7 +306,11 @@ their 50 ps lead on the registers, because their 1,096 inputs need about
 50 ps of hold. The plan allowed the tags to be clocked early and the
 contexts late for the tag-to-context path, but that path met 832 ps by 56 to
 68 ps at the placed trial with every macro of the lookup near the
-registers' mean arrival, so no skew is scheduled for it.
+registers' mean arrival, so no skew is scheduled for it. Every clock pin of
+the grade is held to 60 ps at every corner. After the tree, the two clock
+gates of the APB slave, which the tree builder leaves on the ``pclk`` port's
+net, get a buffer of their own, and the tree buffers and clock gates whose
+edges are over 50 ps on the placement's estimate go one size up.
 
 Memories
 --------
