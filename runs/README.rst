@@ -193,6 +193,16 @@ router's markers after detailed routing.
      - 7,320
      - 41,824
      - r16_grade_first_signoff.rst
+   * - r17
+     - make signoff from a clean clone: SIGNOFF PASS for xlat, xlat_monitor and xlat_fast, 38 of 39 own steps (the grade's hand-off read-back check fails), no release; figures of the grade (the released layout's are r13's)
+     - +23.9
+     - 0
+     - +8.1
+     - 18 (10 at the end of the stage)
+     - 0
+     - 7,317
+     - 41,498
+     - r17_closing_run.rst
 
 ``signoff.csv`` is generated: the sign-off command writes it in a run with
 ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), here run r11 for
