@@ -21,4 +21,5 @@ ORFS_CMD = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CON
 	XLAT_SDC=$(XLAT_SDC) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # Scripts of our own on a saved stage, in the stock flow's environment
-PNR_RUN = $(ORFS_CMD) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
+# The hand-off sessions also read the router's timer settings for views that a top times.
+PNR_RUN = $(ORFS_CMD) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) XLAT_VIEW_TIMER_TCL=$(XLAT_ROOT)/tools/view_timer.tcl
