@@ -72,12 +72,12 @@ handoff: $(HANDOFF_RESULTS)/6_final.gds
 # Read-back check of the views
 # Each corner's timing is measured twice in OpenSTA: flat from the netlist and its parasitics, and through the
 # timing view as one cell. A port passes when the view gives no more than 2 ps above its flat slack, which
-# would hide a miss at the top, and no more than 6 ps below it. The view merges rise and fall through gates
-# that are not unate, and read s_axis_tlast's setup 5.2 ps low at the slow corner (r07).
+# would hide a miss at the top, and no more than 2 ps below it. Views written with gates' joint inputs
+# switching together read up to 12.7 ps low (r18).
 HANDOFF_CHECK := $(XLAT_ROOT)/build/handoff_check$(HANDOFF_SUFFIX)
 HANDOFF_UNTIMED := $(XLAT_ROOT)/scripts/check_handoff.untimed
 HANDOFF_OPTIMISTIC := 2
-HANDOFF_PESSIMISTIC := 6
+HANDOFF_PESSIMISTIC := 2
 CHECK_STA ?= $(shell command -v sta)
 
 # Measure the port slack of one corner

@@ -18,6 +18,9 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/xlat_$view_corner.spef
 read_spef $out/xlat_$view_corner.spef
 
+# Time the layout as the top will read it
+source $::env(XLAT_VIEW_TIMER_TCL)
+
 # Read the constraints behind the tree, without port drivers
 # write_timing_model counts an input's driving cell into every arc, so the copy leaves set_driving_cell out.
 set ::clock_tree_built 1

@@ -14,6 +14,9 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 read_spef $out/xlat_$view_corner.spef
 
+# Time the layout as the top will read it
+source $::env(XLAT_VIEW_TIMER_TCL)
+
 # Read the mode's own constraints behind the tree
 set ::clock_tree_built 1
 uplevel #0 [list source $::env(XLAT_MODE_SDC)]
