@@ -20,6 +20,7 @@ SIGNOFF_OUT := build/signoff/full
 VARIANT_SUFFIX :=
 UTILIZATION_BAND := 44 52
 CLOCK_NEAR_BAND := -50 50
+GRT_OPEN := 0
 else ifeq ($(FLOW_VARIANT),fast)
 VARIANT_BUILD := $(XLAT_BUILD)/fast
 FUNC_SDC := $(XLAT_ROOT)/constraints/xlat_fast_func.sdc
@@ -30,6 +31,7 @@ SIGNOFF_OUT := build/signoff/fast
 VARIANT_SUFFIX := _fast
 UTILIZATION_BAND := 44 58
 CLOCK_NEAR_BAND := -41.6 41.6
+GRT_OPEN := 1
 else
 $(error FLOW_VARIANT is base or fast, not $(FLOW_VARIANT))
 endif
@@ -126,18 +128,24 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 cts: $(RESULTS)/4_cts.odb
 
 # Global and detailed routing
-$(eval $(call input_stamp,grt,$(RESULTS)/4_cts.odb,$(STAMPS)/cts.sha $(LAYOUT_SETTINGS) $(FLOW_SCRIPTS)/grt_post.tcl,grt))
+# The grade routes the repaired layout globally once more in OpenROAD, whose router leaves no gcell over its
+# derated capacity, and its detailed routing follows those guides.
+GRT_SCRIPTS := $(FLOW_SCRIPTS)/grt_post.tcl $(FLOW_SCRIPTS)/grt_open.tcl
+$(eval $(call input_stamp,grt,$(RESULTS)/4_cts.odb,$(STAMPS)/cts.sha $(LAYOUT_SETTINGS) $(GRT_SCRIPTS),grt))
+GRT_LOG := $(if $(filter 1,$(GRT_OPEN)),5_1_grt_open,5_1_grt)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 	$(call stage_start,grt)
 	rm -f $(RESULTS)/5_*
 	$(ORFS_CMD) do-grt
+	$(if $(filter 1,$(GRT_OPEN)),$(ORFS_CMD) run OPENROAD_EXE=$(shell command -v openroad) \
+		RUN_SCRIPT=$(FLOW_SCRIPTS)/grt_open.tcl RUN_LOG_NAME_STEM=5_1_grt_open)
 	$(MAKE) --no-print-directory picture XLAT_STAGE=5_1_grt
 	$(call stage_end,grt)
 
 grt: $(RESULTS)/5_1_grt.odb
 
-$(eval $(call input_stamp,route,$(RESULTS)/5_1_grt.odb,$(STAMPS)/grt.sha $(LAYOUT_SETTINGS),route))
+$(eval $(call input_stamp,route,$(RESULTS)/5_1_grt.odb,$(STAMPS)/grt.sha $(LAYOUT_SETTINGS) $(FLOW_SCRIPTS)/route_guides.tcl,route))
 
 $(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
 	$(call stage_start,route)
@@ -217,7 +225,7 @@ picture:
 	@mkdir -p $(REPORTS)
 	QT_QPA_PLATFORM=offscreen $(ORFS_CMD) run OPENROAD_EXE=$(shell command -v openroad) \
 		RUN_SCRIPT=$(FLOW_SCRIPTS)/picture.tcl RUN_LOG_NAME_STEM=$(XLAT_STAGE)_picture \
-		XLAT_STAGE=$(XLAT_STAGE) XLAT_REPORTS=$(REPORTS)
+		XLAT_STAGE=$(XLAT_STAGE) XLAT_REPORTS=$(REPORTS) XLAT_GRT_LOG=$(GRT_LOG)
 
 # Copy the picture of the units into the documents
 doc-picture: $(RESULTS)/6_final.gds

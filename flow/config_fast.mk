@@ -42,3 +42,7 @@ export XLAT_CLOCK_PIN_SLEW = 50
 # At 6 ps the grade's ECO left hold at FF 5.6 ps at sign-off, on a scan input of the APB slave, against
 # release 1.2's 6.5 ps. Ends under 7.5 ps are padded.
 export XLAT_ECO_HOLD_MARGIN = 7.5
+
+# Detailed routing
+# The grt stage's second global route, in OpenROAD, writes the guides that detailed routing follows.
+export PRE_DETAIL_ROUTE_TCL = $(XLAT_FLOW)/route_guides.tcl

@@ -6,7 +6,7 @@ set picture $::env(XLAT_REPORTS)/5_1_grt_congestion.png
 file delete -force $text $picture
 set guides $::env(RESULTS_DIR)/5_1_grt.guide
 set report $::env(REPORTS_DIR)/5_1_grt_congestion.rpt
-set log $::env(LOG_DIR)/5_1_grt.log
+set log $::env(LOG_DIR)/$::env(XLAT_GRT_LOG).log
 foreach file [list $guides $report $log] {
     if {![file exists $file]} {
         error "picture: $file is missing"
@@ -39,9 +39,10 @@ while {[gets $in line] >= 0} {
 }
 close $in
 
-# Read the layer table of the stage's first full route
-# Only a full route prints the table, so the split by layer is taken before the repairs of the stage, and the
-# total above is the one at its end.
+# Read the layer table of the stage's full route
+# Only a full route prints the table. In the released layout that is the first, so the split by layer is taken
+# before the repairs of the stage, and the total above is the one at its end. The grade's second route, in
+# OpenROAD, comes after the repairs.
 set layers {}
 set in [open $log r]
 set table 0
@@ -78,7 +79,7 @@ if {$gcells > 0} {
     puts $out "  worst gcell: $worst tracks over at $worst_box um"
 }
 puts $out ""
-puts $out "First full route of the stage (final congestion table in [file tail $log]):"
+puts $out "Full route of the stage (final congestion table in [file tail $log]):"
 puts $out "  total overflow: $first_total tracks"
 puts $out "  worst layer: [lindex $worst_layer 0], [lindex $worst_layer 4] tracks"
 puts $out [format "  %-6s %10s %10s %8s %9s" layer resource demand usage overflow]
@@ -87,7 +88,7 @@ foreach layer $layers {
     puts $out [format "  %-6s %10d %10d %7.2f%% %9d" $name $resource $demand $percent $overflow]
 }
 close $out
-puts "picture: overflow $total at the end of the stage, $first_total after the first route, worst layer\
+puts "picture: overflow $total at the end of the stage, $first_total in the full route's table, worst layer\
     [lindex $worst_layer 0]"
 
 # Load the router's guides with the platform's layer settings
