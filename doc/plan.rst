@@ -391,6 +391,12 @@ shared channel's mouth had overflowed global routing by 70 tracks at 832
 ps. The FIFOs stay where they are, because moving their lanes between a VDD
 and a VSS bump site moves the worst drop from VDD to VSS (see Power grid).
 
+With both channels, the grade's global routing left ten single tracks over
+the derated capacity, apart from each other, because the flow's router stops
+once each such edge still has a free track. The grade's global-route stage
+therefore routes its repaired layout once more in OpenROAD, whose router
+ends with none over, and detailed routing follows those guides.
+
 The layout as built is shown in the README's picture, with the cells
 coloured by unit. Only registers keep their unit's name after synthesis,
 so each other cell is shown in the unit of the nearest register.
