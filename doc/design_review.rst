@@ -363,27 +363,27 @@ trial (run r15) before routing.
      - The tag-to-context path's budget falls from 655 to 487 ps. At release 1.2's first layout it had +99.9 ps at 1.0 GHz, so about 555 ps of logic and wire, which gives -68 ps at 832 ps. Clocking tag and context macros alike moves launch and capture together and gains nothing, and every path under +168 ps at 1.0 GHz fails too.
      - high
      - The plan lists the long paths by class and the levers, and stops the grade at the placed trial, naming the RTL change, if placed timing is worse than -42 ps. The trial met 832 ps: the tag-to-context path has +68.1 ps placed and +56.5 ps after the tree, because synthesis and repair at 832 ps shorten it, so no skew is scheduled. The one lever that placement needed was to keep every repair from changing a cell's flavour (the floorplan's repair had moved 22,736 cells to RVT, -154.6 ps).
-     - r15 (worst end of each class at placement and after the tree, three attempts); the sign-off command's slack items (r16, r17)
+     - r15 (worst end of each class at placement and after the tree, three attempts); the sign-off command's slack items (r16, r17, r19)
    * - G2
      - Aligning every macro clock with the registers would take away the 50 ps hold lead of the templates and FIFOs, whose 1,096 inputs need about 50 ps of hold, and their hold buffers would crowd the template channel's mouth.
      - high
-     - Templates and FIFOs keep the lead of flow/cts_post.tcl. Tags and contexts stay at the registers' mean, since G1 needed no skew. The grade's ECO pads hold ends under 7.5 ps, because its first sign-off read +5.6 ps at FF, under release 1.2's +6.5 ps. In r17 templates arrive 27 to 67 ps and FIFOs 13 to 42 ps before the mean at every corner, and hold at FF is +8.1 ps.
-     - ``make check-clock-tree`` on both grades (every macro's clock arrival against the registers' mean at each corner, with its bad case); hold at FF in r16 and r17
+     - Templates and FIFOs keep the lead of flow/cts_post.tcl. Tags and contexts stay at the registers' mean, since G1 needed no skew. The grade's ECO pads hold ends under 7.5 ps, because its first sign-off read +5.6 ps at FF, under release 1.2's +6.5 ps. In r19 templates arrive 27 to 67 ps and FIFOs 13 to 42 ps before the mean at every corner, and hold at FF is +9.0 ps.
+     - ``make check-clock-tree`` on both grades (every macro's clock arrival against the registers' mean at each corner, with its bad case); hold at FF in r16, r17 and r19
    * - G3
      - The floorplan check allows 48% plus 4 points and release 1.2 reads 51.7%, which leaves about 105 um\ :sup:`2` of cell area, while synthesis at 832 ps, SLVT and repair add area in the same core.
      - medium
      - The grade's band, 44% to 58% with its reason (the same outline for a drop-in, under the placer's target density), was written into the plan and the check before the grade's first synthesis (commit 36e3dfa). Cell area is counted at synthesis, placement and after hold repair.
-     - the grade's floorplan check in CI (``fast-check-floorplan``) and on its final layout (``fast-check-floorplan-final``, 51.4% in r17); r15, r17
+     - the grade's floorplan check in CI (``fast-check-floorplan``) and on its final layout (``fast-check-floorplan-final``, 51.4% in r17 and r19); r15, r17, r19
    * - G4
      - At 1.2 GHz release 1.2's grid would reach about 2.51% of VDD at the workload, over the 2.4% limit, at payload FIFO lane 2. Moving the lanes onto a VDD site moves the same distance to VSS, and the VDD site at (125, 25) um lies under the south pins.
      - medium
      - M6 and M7 straps are added over the FIFOs, midway between the others. At placement this cut VDD at lane 2 from 16.92 to 14.94 mV (-11.7%) with VSS at lane 0 up 0.3 mV. Moving the lanes between a VDD and a VSS site was tried and raised VSS at lane 0 to 18.4 mV, so the FIFOs keep release 1.2's places. Bumps, M8 and M9 and the south pins are unchanged.
-     - early drop at placement (r15); the sign-off command's ir items and ``fast-check-drop`` at 1.25 times (r16, r17)
+     - early drop at placement (r15); the sign-off command's ir items and ``fast-check-drop`` at 1.25 times (r16, r17, r19)
    * - G5
      - constraints/xlat_shift.sdc holds four ``set_max_delay 1000`` lines, over the grade's 0.832 ns limit, and the released configurations read the same file.
      - low
      - The grade has its own constraint files for both modes (constraints/xlat_fast_func.sdc and constraints/xlat_fast_shift.sdc) with every bound at 832 ps. The released SDCs are unchanged, and the released layouts rebuild with r13's DEF checksums.
-     - the sign-off command's sdc item of signoff/xlat_fast.toml in both modes (r16, r17); the released DEF checksums (r17)
+     - the sign-off command's sdc item of signoff/xlat_fast.toml in both modes (r16, r17, r19); the released DEF checksums (r17, r19)
 
 Surviving mutants
 -----------------

@@ -450,7 +450,8 @@ Timing views
 
 Each Liberty view was written by a timer run of its own corner, from the
 functional constraints without ``set_driving_cell``, because the writer
-counts an input's driving cell into every arc. An input has setup and hold
+counts an input's driving cell into every arc. The timer times the inputs
+of a gate that share a net one at a time, as the sign-off timer does. An input has setup and hold
 arcs against its clock, an output has two clock-to-output arcs (the late one,
 and the early one in the group with an ``sdf_cond``), and each clock pin has
 its pulse width, period and tree arcs. There is no view of the shift mode, so
@@ -463,31 +464,26 @@ not its checks. Apply the block's own derates to the ``xlat`` instances
 1.05``), and your own clock uncertainty, which none of the arcs contains.
 With those, the read-back check compares every port's slack through the view
 with the flat timing of the netlist with its SPEF (OpenSTA, the functional
-constraints, no driving cells, port delays from the clock pin's edge). The
-view never reads more than 0.23 ps above the flat timing. In each gap of the
-table below the view reads low, which is safe for you. The largest is the
-setup of ``s_axis_tlast``, whose path passes gates that are not unate, where
-the view merges rise and fall.
+constraints, no driving cells, port delays from the clock pin's edge), and
+fails a port that reads more than 2 ps either way. In each gap of the table
+below the view reads low, which is safe for you, and it never reads more
+than 0.24 ps above the flat timing.
 
-.. list-table:: Largest gap between view and flat timing over 706 ports
+.. list-table:: Largest gap between view and flat timing over 706 ports, release 1.2's layout, run r19
    :header-rows: 1
 
    * - Corner
      - Setup
      - Hold
-     - Run
    * - SS
-     - 5.24 ps
-     - 0.92 ps
-     - r11 layout
+     - 0.60 ps
+     - 0.44 ps
    * - TT
-     - 3.76 ps
-     - 0.49 ps
-     - r11 layout
+     - 0.35 ps
+     - 0.37 ps
    * - FF
-     - 2.89 ps
+     - 0.44 ps
      - 0.34 ps
-     - r11 layout
 
 .. list-table:: Ports that the check does not compare
    :header-rows: 1
@@ -955,7 +951,7 @@ configuration is signoff/xlat_fast.toml, ``make fast-handoff`` writes its
 views into ``build/flow/handoff_fast`` from the sign-off folder
 ``build/signoff/fast``, and ``make fast-check-handoff`` reads them back. The
 files of the hand-off are those listed under Hand-off. Figures below are
-from run r17, the closing run of the grade's layout of commit ee70b68.
+from run r19, the closing run of release 1.3 (commit c72b9ae).
 
 .. list-table:: What the grade keeps from the 1.0 GHz block
    :header-rows: 1
@@ -992,7 +988,7 @@ from run r17, the closing run of the grade's layout of commit ee70b68.
      - 307.7 Gb/s
    * - power at the workload, sign-off estimate
      - 94.6 mW
-     - 113.5 mW
+     - 113.6 mW
    * - macro power counted for the drop
      - 3 and 1.5 mW a macro
      - 3.6 and 1.8 mW a macro
@@ -1002,14 +998,17 @@ from run r17, the closing run of the grade's layout of commit ee70b68.
    * - grid
      - as Power grid and bumps
      - adds M6 straps across the payload FIFOs' height and M7 straps across their width, midway between the others
+   * - global routing
+     - the flow's router
+     - a second route of the stage in OpenROAD, whose guides detailed routing follows, with no overflow
    * - cells
      - 41,465 placed, 7,280 um\ :sup:`2`
-     - 41,498, 7,317 um\ :sup:`2`, 9.5% SLVT
+     - 41,497, 7,317 um\ :sup:`2`, 9.5% SLVT
 
 Timing and drop
 ~~~~~~~~~~~~~~~
 
-.. list-table:: Worst slack of the grade by mode and corner (ps), run r17
+.. list-table:: Worst slack of the grade by mode and corner (ps), run r19
    :header-rows: 1
 
    * - Mode
@@ -1020,27 +1019,27 @@ Timing and drop
      - Hold TT
      - Hold FF
    * - func
-     - +23.9
-     - +104.7
-     - +149.3
-     - +33.9
-     - +18.8
-     - +8.1
+     - +22.5
+     - +103.8
+     - +148.1
+     - +33.7
+     - +18.7
+     - +9.0
    * - shift
-     - +583.5
-     - +668.7
-     - +713.7
-     - +33.0
-     - +18.8
-     - +8.1
+     - +592.5
+     - +675.0
+     - +718.2
+     - +33.7
+     - +18.7
+     - +9.0
 
-The ``clk`` insertion delay at the registers is 241.6 ps at SS, 176.7 ps at
-TT and 139.8 ps at FF (the grade's clock check). Templates arrive 27 to 67
+The ``clk`` insertion delay at the registers is 241.7 ps at SS, 177.0 ps at
+TT and 140.1 ps at FF (the grade's clock check). Templates arrive 27 to 67
 ps and FIFOs 13 to 42 ps before the registers' mean, tags and contexts
-within 15 ps of it, at every corner. The worst clock pin reads 48.3 ps at
-SS, 38.5 ps at TT and 34.7 ps at FF.
+within 16 ps of it, at every corner. The worst clock pin reads 49.5 ps at
+SS, 38.5 ps at TT and 33.5 ps at FF.
 
-.. list-table:: Drop of the grade per rail at 113.5 mW (estimate, the macros' power is assumed), run r17
+.. list-table:: Drop of the grade per rail at 113.6 mW (estimate, the macros' power is assumed), run r19
    :header-rows: 1
 
    * - Rail
@@ -1048,7 +1047,7 @@ SS, 38.5 ps at TT and 34.7 ps at FF.
      - At 1.25 times, derived
      - Worst instance
    * - VDD
-     - 15.74 mV, 2.25%
+     - 15.75 mV, 2.25%
      - 2.81%
      - ``u_payload_fifo.g_lane[2].u_ram.u_ram`` at (72.06, 16.08) um
    * - VSS
@@ -1059,9 +1058,6 @@ SS, 38.5 ps at TT and 34.7 ps at FF.
 The limit is the same 3% per rail at 1.25 times the workload. In a
 hierarchy the drop of the top adds to these figures.
 
-One of the project's own checks does not pass on the grade's hand-off, and
-it stands in signoff/pending. The timing views read the hold of
-``apb_psel`` 12.7 ps (SS) below flat timing, on the safe side, because the
-timer that writes them times one cell of that path faster than the sign-off
-timer does. Time the APB inputs of this grade flat if the view leaves you
-short of hold there.
+The grade's timing views read within 1.03 ps of flat timing at every port
+and corner (the hold of ``s_axis_tready`` reads that much high at SS, run
+r19), under the read-back check's 2 ps.

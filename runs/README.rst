@@ -203,6 +203,26 @@ router's markers after detailed routing.
      - 7,317
      - 41,498
      - r17_closing_run.rst
+   * - r18
+     - 1.2 GHz grade: views rewritten on r17's layouts with joint inputs timed one at a time; grade rebuilt to the ECO with a second global route in OpenROAD (figures of the ECO's timing and the final stage's report)
+     - +28.6
+     - 0
+     - +8.4
+     - 18 (0 after the second route)
+     - 0
+     - 7,315
+     - 41,492
+     - r18_views_and_global_route.rst
+   * - r19
+     - make signoff with the release bars from a clean clone: SIGNOFF PASS for xlat, xlat_monitor and xlat_fast, 39 of 39 own steps, release 1.3; figures of the grade (the released layout's are r13's)
+     - +22.5
+     - 0
+     - +9.0
+     - 18 (0 after the second route)
+     - 0
+     - 7,317
+     - 41,497
+     - r19_release_1_3.rst
 
 ``signoff.csv`` is generated: the sign-off command writes it in a run with
 ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), here run r11 for
