@@ -28,7 +28,13 @@ Both released layouts have r13's DEF checksums (eeb1f886... and
 3aa0e781...), so release 1.2 rebuilds unchanged. The grade's DEF
 (5d80c15a...) is the one that run r18's rebuild of commit 1f2938c gave in
 another clone. Its global-route stage ended with no overflow after the second
-route, and detailed routing with 0 violations.
+route (the congestion picture of r18 is this run's too), and detailed routing
+with 0 violations.
+
+.. image:: images/r19_grade_layout.png
+   :alt: Final layout of the 1.2 GHz grade with the cells coloured by unit, the two template macros apart along the north edge
+
+The grade's final layout, coloured by unit as in the README's picture.
 
 Own steps
 ---------
