@@ -223,6 +223,9 @@ short packet read as zero for these checks.
    * - 13
      - ``LOOKUP_MISS``
      - no valid tag entry with good parity matches the TEID
+   * - 14
+     - ``ECN_DROP``
+     - ECN layout only: the outer ECN is CE and the inner ECN is Not-ECT (see Explicit congestion notification)
 
 The GTP-U header starts at offset *G* = 42 behind an outer IPv4 header and
 *G* = 62 behind an outer IPv6 header. Its first byte holds the version (bits
@@ -277,7 +280,7 @@ is *L4* = *L* + 20 bytes long and the egress packet is *T* + (bytes received
      - 0x45
    * - 1
      - type of service
-     - the IPv6 traffic class
+     - the IPv6 traffic class; in the ECN layout bits 1:0 follow the decapsulation table below
    * - 2, 3
      - total length
      - *L* + 20
@@ -334,7 +337,7 @@ header at *O* + 20 and a GTP-U header at *O* + 28. *O* is even and at most
      - Value
    * - *O* + 1
      - IPv4 type of service
-     - the context's DSCP in bits 7:2, the template's bits 1:0
+     - the context's DSCP in bits 7:2, the template's bits 1:0; in the ECN layout with ``ECN_COPY`` set, bits 1:0 are the inner IPv4 header's ECN
    * - *O* + 2, *O* + 3
      - IPv4 total length
      - *T* − *O* + *L4*
@@ -353,6 +356,73 @@ header at *O* + 20 and a GTP-U header at *O* + 28. *O* is even and at most
    * - *O* + 32 to *O* + 35
      - GTP-U TEID
      - the context's new TEID
+
+Explicit congestion notification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section holds for the layout of sign-off configuration ``xlat_ecn``,
+the functional ECO of the 1.0 GHz hand-off (the layout with the M8 opening),
+which is planned as release 1.4. Releases 1.0 to 1.3 (configurations
+``xlat``, ``xlat_monitor`` and ``xlat_fast``) ignore the outer ECN, copy the
+traffic class unchanged, never give reason 14 and store bit 70 of the
+context word as zero. Both behave alike for a packet whose outer ECN is
+Not-ECT in a tunnel whose bit 70 is clear.
+
+The ECN field is the two low bits of the IPv4 type of service and of the
+IPv6 traffic class: Not-ECT 00, ECT(1) 01, ECT(0) 10 and CE 11. The outer
+ECN is bits 1:0 of byte 15 behind an outer IPv4 header and bits 5:4 of byte
+15 behind an outer IPv6 header. The inner ECN is bits 1:0 of the inner
+traffic class (bits 5:4 of byte *H* + 1).
+
+Decapsulation follows Tunnelling of Explicit Congestion Notification
+(RFC 6040), section 4.2, for every packet and cannot be turned off. The
+translated packet's inner IPv4 type of service is the inner traffic class
+with bits 1:0 replaced by the departing ECN of this table, and the inner
+header checksum covers the new byte.
+
+.. list-table:: Departing inner ECN
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Inner ECN
+     - Outer Not-ECT
+     - Outer ECT(0)
+     - Outer ECT(1)
+     - Outer CE
+   * - Not-ECT
+     - Not-ECT
+     - Not-ECT
+     - Not-ECT
+     - reason 14
+   * - ECT(0)
+     - ECT(0)
+     - ECT(0)
+     - ECT(1)
+     - CE
+   * - ECT(1)
+     - ECT(1)
+     - ECT(1)
+     - ECT(1)
+     - CE
+   * - CE
+     - CE
+     - CE
+     - CE
+     - CE
+
+Section 4.2 drops a packet with an outer CE and an inner Not-ECT. The block
+drops nothing, so such a packet leaves unmodified as an exception with
+reason 14 (``ECN_DROP``). Reason 14 has the lowest priority, so only a
+packet that would otherwise be translated gets it. It counts in
+``EXCEPTIONS`` and not in ``LOOKUP_MISSES``.
+
+Encapsulation is chosen per tunnel by bit 70 of the context word,
+``ECN_COPY``. When it is set, bits 1:0 of the new outer IPv4 type of service
+are the departing inner ECN, the normal mode of section 4.1. When it is
+clear, they are the template's. The outer header checksum covers the byte
+either way. An entry write stores the staged bit 70 and an entry read
+returns it, with the same ordering against lookups as every other context
+field.
 
 Exceptions
 ~~~~~~~~~~
@@ -401,6 +471,8 @@ checks pass.
      - template index
    * - 86:80
      - template length *T*
+   * - 70
+     - ``ECN_COPY``, ECN layout only (see Explicit congestion notification)
    * - 92:88
      - IPv4 offset *O* in the template
    * - other
