@@ -203,6 +203,10 @@ include $(XLAT_ROOT)/handoff.mk
 # Metal-only ECO of the released layout
 include $(XLAT_ROOT)/eco/monitor.mk
 
+# Functional ECO of the monitor layout
+include $(XLAT_ROOT)/tools/ecn.mk
+include $(XLAT_ROOT)/eco/ecn.mk
+
 # Own checks beside sign-off
 SIGNOFF_REPORT ?= $(XLAT_ROOT)/$(SIGNOFF_OUT)/report.json
 

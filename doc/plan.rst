@@ -119,6 +119,18 @@ known, without waiting for the template. A packet behind an outer IPv4
 header launches its lookup at E1 and waits one cycle longer for its
 record, so its timing is the same from E5 on.
 
+The ECN layout (configuration ``xlat_ecn``, a functional ECO of the monitor
+layout) keeps every edge of this table and the latency of 14 cycles. The
+outer ECN is taken from the window's byte 15, whose four bits were kept in
+flip-flops for it. The check stage applies the decapsulation table to the
+inner traffic class at the edge that captures the checked record, writes
+the departing ECN into the record's traffic class and marks reason 14 in one
+more record bit. The head builder decides reason 14 with the other codes from
+the record alone, so the strip descriptor is still written at E6. Context bit
+70 is selected with the other context fields and joined with the record at
+E7, and the encapsulator's type of service takes its bits 1:0 from the
+template or from the departing ECN in stage 1 (E8).
+
 Header window and record
 ------------------------
 
@@ -396,6 +408,15 @@ the derated capacity, apart from each other, because the flow's router stops
 once each such edge still has a free track. The grade's global-route stage
 therefore routes its repaired layout once more in OpenROAD, whose router
 ends with none over, and detailed routing follows those guides.
+
+The ECN layout is the monitor layout with its new cells in free sites. Its
+outline, pins, macros, grid, keep-out and M8 opening are those of release
+1.2, and no start cell moves. Each new gate is placed toward the registers
+that capture its result, each new flop beside a flop on the same clock leaf,
+and where a new gate would load a start net far from its driver, a buffer
+beside the driver takes the new loads. The new cells lie in the parser, the
+lookup's context stage, the head builder and the encapsulator, none in the
+keep-out or a macro halo.
 
 The layout as built is shown in the README's picture, with the cells
 coloured by unit. Only registers keep their unit's name after synthesis,
