@@ -25,7 +25,7 @@ ECN_LIBS := $(foreach flavour,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/as
 # The locked tree stays as it is; the RTL, testbench, model and cases of the ECO live in a copy under build/.
 $(eval $(call input_stamp,ecn_tree,$(ECN_RTL_PATCH) $(ECN_BENCH_PATCH),$(RTL_SOURCES) $(FILELIST) \
 	$(wildcard $(XLAT_ROOT)/tb/*.sv $(XLAT_ROOT)/tb/bench.f $(XLAT_ROOT)/tb/models/*.sv $(XLAT_ROOT)/model/*.sv \
-	$(XLAT_ROOT)/tests/cases/*.sv),ecn_tree))
+	$(XLAT_ROOT)/tests/cases/*.sv $(XLAT_ROOT)/tests/cases/ecn_*.patch),ecn_tree))
 
 $(ECN_TREE)/files.f: $(STAMPS)/ecn_tree.sha
 	rm -rf $(ECN_TREE)
@@ -205,3 +205,12 @@ equiv-ecn-run:
 ECN_STEPS := ecn-final signoff-run-ecn check-ends-ecn equiv-ecn bench-released-ecn handoff-ecn check-handoff-ecn \
 	check-slvt-ecn check-drop-ecn check-floorplan-ecn compare-drop-ecn scan-sim-ecn xcheck-netlist-ecn \
 	check-clock-tree-ecn check-monitor-window-ecn check-pins-ecn
+
+# Run the ECN bench's bad cases on copies of the patched sources
+# Each patch of the list changes the patched RTL, and its run must fail with the listed message.
+ECN_BENCH_BAD_LIST := $(XLAT_ROOT)/tests/cases/ecn_bench_bad_cases.txt
+
+.PHONY: ecn-bench-bad
+ecn-bench-bad: $(ECN_TREE)/files.f
+	$(MAKE) --no-print-directory bench-bad SIM_ROOT=$(ECN_TREE) BENCH_BAD_LIST=$(ECN_BENCH_BAD_LIST) \
+		SIM_BUILD=$(XLAT_ROOT)/build/tb_ecn
