@@ -14,7 +14,8 @@ CI_JOBS ?= 3
 CI_MUTANT_THREADS ?= 6
 CI_STEPS := design-json-check design-json-bad floorplan signoff-bench $(if $(filter 1,$(CI_MUTANTS)),signoff-mutants) place \
 	check-placed check-placed-bad check-floorplan check-floorplan-bad equiv equiv-bad equiv-x-bad signoff-early \
-	$(addprefix fast-,floorplan signoff-bench place check-placed check-floorplan equiv signoff-early)
+	$(addprefix fast-,floorplan signoff-bench place check-placed check-floorplan equiv signoff-early) \
+	ecn-signoff-bench ecn-released-bench
 
 # Every step gets the same thread counts, so that the flow's input stamps match from step to step
 CI_STEP_MAKE = $(MAKE) --no-print-directory FLOW_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS) CI_THREADS=$(CI_THREADS)
@@ -51,7 +52,7 @@ ci-step-%:
 	printf "%-4s  %-22s %5d s\n" $$verdict $* $$seconds | tee $(CI_LOGS)/$*.verdict
 
 # Order the steps by the stage that each reads
-CI_AFTER_FLOORPLAN := signoff-bench signoff-mutants place equiv-x-bad
+CI_AFTER_FLOORPLAN := signoff-bench signoff-mutants place equiv-x-bad ecn-signoff-bench ecn-released-bench
 CI_AFTER_PLACE := check-placed check-placed-bad check-floorplan check-floorplan-bad equiv equiv-bad signoff-early
 $(addprefix ci-step-,$(CI_AFTER_FLOORPLAN)): ci-step-floorplan
 $(addprefix ci-step-,$(CI_AFTER_PLACE)): ci-step-place
@@ -94,6 +95,15 @@ signoff-early: $(RESULTS)/3_place.odb
 
 signoff-mutants: $(RESULTS)/2_floorplan.odb
 	$(call signoff_run,--only mutants,ci-mutants,$(CI_MUTANT_THREADS))
+
+# Check the ECN ECO's lock, design and patched bench, and the released bench on the patched RTL
+.PHONY: ecn-signoff-bench ecn-released-bench
+ecn-signoff-bench ecn-released-bench: SIGNOFF_CONFIG = $(ECN_SIGNOFF_CONFIG)
+ecn-signoff-bench: $(RESULTS)/2_floorplan.odb $(ECN_TREE)/files.f
+	$(call signoff_run,--only lock$(EQUIV_COMMA)design$(EQUIV_COMMA)bench$(EQUIV_COMMA)coverage,ci-ecn-bench)
+
+ecn-released-bench: $(RESULTS)/2_floorplan.odb $(ECN_TREE)/files.f
+	$(call signoff_run,--only bench -D design_file=design_ecn_released.json,ci-ecn-released-bench)
 
 # Check the placed layout in OpenROAD, with the flow's LEF and Liberty variables
 # $(1) is the DEF, $(2) the constraints, $(3) the log's name.

@@ -185,7 +185,8 @@ xcheck-netlist-bad:
 
 # Whole sign-off
 # Every step runs, and the target fails at the end if any failed. The released layout is signed off first, then
-# the M8 opening for the monitor with its own configuration, and beside them the 1.2 GHz grade with its own.
+# the M8 opening for the monitor with its own configuration, and beside them the 1.2 GHz grade and the ECN
+# functional ECO of the monitor layout, each with its own.
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_OPTIONS ?=
@@ -195,22 +196,28 @@ SIGNOFF_STEPS := eco signoff-run handoff check-handoff check-handoff-bad check-s
 	handoff-monitor check-handoff-monitor check-monitor-window check-monitor-window-bad
 GRADE_STEPS := $(addprefix fast-,eco signoff-run handoff check-handoff check-slvt check-drop check-floorplan-final \
 	scan-sim xcheck-netlist check-clock-tree)
-COMPARE_STEPS := check-pins-fast check-pins-fast-bad check-monitor-window-fast
+COMPARE_STEPS := check-pins-fast check-pins-fast-bad check-monitor-window-fast compare-drop-ecn check-pins-ecn
+LANE_ECN_STEPS := $(filter-out compare-drop-ecn check-pins-ecn,$(ECN_STEPS))
 SIGNOFF_LOGS := $(SIGNOFF_SIM_ROOT)/build/signoff-steps
 
-.PHONY: signoff signoff-run check-floorplan-final signoff-released signoff-grade signoff-compare
+.PHONY: signoff signoff-run check-floorplan-final signoff-released signoff-grade signoff-ecn signoff-compare
 
-# Run the released layouts' steps and the grade's side by side, each lane in its order, then compare the grades
+# Build the monitor layout and the grade first, then run the released layouts' steps, the grade's and the ECN
+# ECO's side by side, each lane in its order, and compare the layouts at the end
+# The ECN lane starts from the monitor layout, so that layout is built before the lanes start and no two lanes
+# build it at once.
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/summary*.txt; \
-	$(MAKE) --no-print-directory -j 2 signoff-released signoff-grade; \
+	$(MAKE) --no-print-directory -j 2 monitor fast-eco > $(SIGNOFF_LOGS)/layouts.log 2>&1 \
+		|| { tail -n 20 $(SIGNOFF_LOGS)/layouts.log; echo "signoff: the layouts were not built"; }; \
+	$(MAKE) --no-print-directory -j 3 signoff-released signoff-grade signoff-ecn; \
 	$(MAKE) --no-print-directory signoff-compare; \
-	cat $(SIGNOFF_LOGS)/summary_released.txt $(SIGNOFF_LOGS)/summary_grade.txt $(SIGNOFF_LOGS)/summary_compare.txt \
-		> $(SIGNOFF_LOGS)/summary.txt; \
+	cat $(SIGNOFF_LOGS)/summary_released.txt $(SIGNOFF_LOGS)/summary_grade.txt $(SIGNOFF_LOGS)/summary_ecn.txt \
+		$(SIGNOFF_LOGS)/summary_compare.txt > $(SIGNOFF_LOGS)/summary.txt; \
 	cat $(SIGNOFF_LOGS)/summary.txt; \
 	passed=$$(grep -c '^PASS' $(SIGNOFF_LOGS)/summary.txt); failed=$$(grep -vc '^PASS' $(SIGNOFF_LOGS)/summary.txt); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 && test $$passed -eq $(words $(SIGNOFF_STEPS) $(GRADE_STEPS) $(COMPARE_STEPS))
+	test $$failed -eq 0 && test $$passed -eq $(words $(SIGNOFF_STEPS) $(GRADE_STEPS) $(LANE_ECN_STEPS) $(COMPARE_STEPS))
 
 # Run one lane's steps, each into its log, and list their verdicts
 # $(1) names the lane, $(2) is its steps. Every step runs, and a failed one stops none of the rest.
@@ -229,6 +236,9 @@ signoff-released:
 
 signoff-grade:
 	$(call signoff_lane,grade,$(GRADE_STEPS))
+
+signoff-ecn:
+	$(call signoff_lane,ecn,$(LANE_ECN_STEPS))
 
 signoff-compare:
 	$(call signoff_lane,compare,$(COMPARE_STEPS))
