@@ -15,7 +15,7 @@ CI_MUTANT_THREADS ?= 6
 CI_STEPS := design-json-check design-json-bad floorplan signoff-bench $(if $(filter 1,$(CI_MUTANTS)),signoff-mutants) place \
 	check-placed check-placed-bad check-floorplan check-floorplan-bad equiv equiv-bad equiv-x-bad signoff-early \
 	$(addprefix fast-,floorplan signoff-bench place check-placed check-floorplan equiv signoff-early) \
-	ecn-signoff-bench ecn-released-bench
+	ecn-signoff-bench ecn-released-bench ecn-bench-bad
 
 # Every step gets the same thread counts, so that the flow's input stamps match from step to step
 CI_STEP_MAKE = $(MAKE) --no-print-directory FLOW_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS) CI_THREADS=$(CI_THREADS)
