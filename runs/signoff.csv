@@ -16,6 +16,23 @@ xlat,setup_slack_ns,0.081796
 xlat,synth_cells,36130
 xlat,timed_endpoints,51020
 xlat,wire_length_um,531784
+xlat_ecn,bench_ingress_gbps,256
+xlat_ecn,bench_latency_cycles,14
+xlat_ecn,bench_traffic_end_ns,11610.5
+xlat_ecn,bench_traffic_start_ns,6970.5
+xlat_ecn,cell_area_um2,7294.58
+xlat_ecn,core_area_um2,35943.8
+xlat_ecn,die_area_um2,37632.7
+xlat_ecn,excepted_endpoints,328
+xlat_ecn,exceptions,24
+xlat_ecn,hold_slack_ns,0.006356
+xlat_ecn,max_delays_ns,1
+xlat_ecn,period_ns,1
+xlat_ecn,power_mw,94.6849
+xlat_ecn,setup_slack_ns,0.08175
+xlat_ecn,synth_cells,36040
+xlat_ecn,timed_endpoints,51064
+xlat_ecn,wire_length_um,534751
 xlat_fast,bench_ingress_gbps,307.7
 xlat_fast,bench_latency_cycles,14
 xlat_fast,bench_traffic_end_ns,10817.2
