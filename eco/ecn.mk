@@ -84,8 +84,8 @@ ecn-patch: $(ECN_PATCH)/patch.tcl
 
 # Patch, place and route the monitor layout
 # The start is the monitor layout's final database, which keeps the keep-out's obstructions and blockage. The
-# cells that the patch adds to the clock tree and takes out of the placement must be those that the sign-off
-# configuration lists as exceptions of its frozen table.
+# sign-off configuration lists the cells that the patch adds to the clock tree and takes out of the placement
+# (build/flow/reports/asap7/xlat/ecn/ecn_cells.txt), and the sign-off command's frozen check holds the list.
 $(eval $(call input_stamp,ecn_layout,$(ECN_PATCH)/patch.tcl,$(STAMPS)/monitor.sha $(MONITOR_RESULTS)/6_final.def \
 	$(XLAT_ROOT)/eco/ecn_eco.tcl $(SCAN_CHAINS) $(XLAT_ROOT)/tools/flow.mk,ecn_layout))
 
@@ -96,8 +96,6 @@ $(ECN_RESULTS)/6_2_ecn_route.odb: $(STAMPS)/ecn_layout.sha | $(MONITOR_RESULTS)/
 	$(call PNR_RUN,$(XLAT_ROOT)/eco/ecn_eco.tcl,6_ecn_patch) FLOW_VARIANT=ecn XLAT_ECO_START=$(MONITOR_RESULTS)/6_final.odb \
 		XLAT_ECN_PATCH=$(ECN_PATCH)/patch.tcl XLAT_ECN_CHAINS_IN=$(SCAN_CHAINS) XLAT_ECN_CHAINS_OUT=$(ECN_CHAINS)
 	cp $(MONITOR_RESULTS)/6_final.sdc $(ECN_RESULTS)/
-	python3 $(XLAT_ROOT)/eco/ecn_except.py --config $(XLAT_ROOT)/$(ECN_SIGNOFF_CONFIG) \
-		--cells $(ECN_REPORTS)/ecn_cells.txt --registers $(ECN_BUILD)/registers.txt || { rm -f $@; exit 1; }
 	$(call stage_end,ecn_layout)
 
 ecn: $(ECN_RESULTS)/6_2_ecn_route.odb
