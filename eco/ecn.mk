@@ -138,8 +138,26 @@ check-ends-ecn: $(ECN_RESULTS)/6_final.gds
 		|| { echo "FAIL  check-ends-ecn: no $$corner parasitics in $(ECN_SIGNOFF); run signoff-run-ecn first"; exit 1; }; done
 	$(call PNR_RUN,$(XLAT_ROOT)/eco/ecn_repair.tcl,6_ecn_judge) FLOW_VARIANT=ecn XLAT_ECN_JUDGE=1 \
 		XLAT_ECO_PARASITICS=$(XLAT_ROOT)/$(ECN_SIGNOFF)/parasitics XLAT_ECN_TABLE=$(ECN_BUILD)/changed_ends.txt
-	@awk 'NR > 1 && ($$2 < 81.8 || $$3 < 6.5) { bad++; print "FAIL  " $$0 } END { exit bad > 0 }' $(ECN_BUILD)/changed_ends.txt \
+	@$(call ecn_ends_judge,$(ECN_BUILD)/changed_ends.txt) \
 		&& echo "PASS  check-ends-ecn: every changed end has at least +81.8 ps of setup and +6.5 ps of hold"
+
+# Judge a table of changed ends against release 1.2's worst slack
+# A table with no end, or a line that does not read as an end and two slacks, fails too.
+ecn_ends_judge = awk 'NR > 1 && NF != 3 { odd++ } NR > 1 && NF == 3 { ends++ } \
+	NR > 1 && NF == 3 && ($$2 < 81.8 || $$3 < 6.5) { bad++; print "FAIL  " $$0 } \
+	END { if (odd) print "FAIL  " odd " unreadable lines"; if (!ends) print "FAIL  no changed end"; exit (bad + odd > 0 || !ends) }' $(1)
+
+# Lower one end's setup under the bound and one end's hold in a copy of the table, and expect both to be caught
+.PHONY: check-ends-ecn-bad
+check-ends-ecn-bad:
+	@[ -s $(ECN_BUILD)/changed_ends.txt ] || { echo "FAIL  check-ends-ecn-bad: run check-ends-ecn first"; exit 1; }
+	@awk 'NR == 2 { $$2 = 81.7 } NR == 3 { $$3 = 6.4 } { print }' $(ECN_BUILD)/changed_ends.txt > $(ECN_BUILD)/changed_ends_bad.txt
+	@if $(call ecn_ends_judge,$(ECN_BUILD)/changed_ends_bad.txt) > $(ECN_BUILD)/changed_ends_bad.log; then \
+		echo "FAIL  check-ends-ecn-bad: the lowered ends passed"; exit 1; fi; \
+	cat $(ECN_BUILD)/changed_ends_bad.log; \
+	[ $$(grep -c '^FAIL' $(ECN_BUILD)/changed_ends_bad.log) -eq 2 ] \
+		|| { echo "FAIL  check-ends-ecn-bad: not both lowered ends were caught"; exit 1; }; \
+	echo "PASS  check-ends-ecn-bad: an end 0.1 ps under the setup bound and one under the hold bound both rejected"
 
 # Own checks on the ECO layout
 # Each runs the released check on the ECO's files, so its bad cases, run on the released layout, stand for it.
@@ -200,7 +218,7 @@ equiv-ecn: $(ECN_RESULTS)/6_final.gds
 equiv-ecn-run:
 	$(call equiv_run,ecn_final,$(ECN_RESULTS)/6_final.v,$(EQUIV_SCAN_OUTPUTS),EQUIVALENT)
 
-ECN_STEPS := ecn-final signoff-run-ecn check-ends-ecn equiv-ecn bench-released-ecn handoff-ecn check-handoff-ecn \
+ECN_STEPS := ecn-final signoff-run-ecn check-ends-ecn check-ends-ecn-bad equiv-ecn bench-released-ecn handoff-ecn check-handoff-ecn \
 	check-slvt-ecn check-drop-ecn check-floorplan-ecn compare-drop-ecn scan-sim-ecn xcheck-netlist-ecn \
 	check-clock-tree-ecn check-monitor-window-ecn check-pins-ecn
 
