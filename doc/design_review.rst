@@ -385,6 +385,49 @@ trial (run r15) before routing.
      - The grade has its own constraint files for both modes (constraints/xlat_fast_func.sdc and constraints/xlat_fast_shift.sdc) with every bound at 832 ps. The released SDCs are unchanged, and the released layouts rebuild with r13's DEF checksums.
      - the sign-off command's sdc item of signoff/xlat_fast.toml in both modes (r16, r17, r19); the released DEF checksums (r17, r19)
 
+ECN functional ECO
+------------------
+
+The plan of the ECN change (a functional ECO of the monitor layout, planned
+as release 1.4) was reviewed against the requirements and release 1.2's
+specification, cycle plan, RTL, model, testbench, ECO and scan scripts and
+the monitor configuration, before any script was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - The new context bit's write path ends on macro pins. Release 1.2 ties the write-data pin of bit 70 on each of the four context macros low, and the change moves those pins onto the staging flop of bit 70, so no register's cone changes there. A copy of register cones alone leaves the ties, an entry write stores 0 and equivalence fails at the macro inputs. These pins also carry the block's worst hold.
+     - high
+     - The patch compares every compare point, macro inputs and output ports with the registers, and the four ``wd_in[70]`` pins are among its 42 changed points. They take one new inverter of the staging flop's output, and their hold is judged with the other changed ends.
+     - the entry section of the patched bench's ``test=ecn`` on the patched RTL and both netlists (bench and gatesim, r20); the sign-off command's equiv item (1,842 of 1,842 macro inputs) and rtl item; hold of the four pins at FF, +23.5 to +58.3 ps (r20)
+   * - N2
+     - flow/eco.tcl repairs setup with no margin and pads hold to 6.0 ps, with the new wires' parasitics only estimated, below the plan's slack goals for changed paths.
+     - medium
+     - The ECO's repair (eco/ecn_repair.tcl) pads hold of the changed ends to 7.5 ps and repairs their setup to 82 ps, timed with the sign-off command's parasitics of the routed patch, and only the patch's nets and cells may change. ``check-ends-ecn`` judges every changed end again with the final parasitics.
+     - ``check-ends-ecn`` and its bad case: the 58 changed ends have at least +94.4 ps of setup and +12.7 ps of hold (r20); the sign-off command's slack items of signoff/xlat_ecn.toml
+   * - N3
+     - Flops are named by vector bit, so a field appended to ``record_t`` or ``checked_t``, or set beside the DSCP in ``context_t``, shifts the index of about 500 released registers, and a copy by name pairs the wrong cones.
+     - medium
+     - Every new field is declared first, on the most significant side. ``make ecn-registers`` compares the register records of the released and resynthesised netlists before the patch and stops on any released register that changed.
+     - the register comparison (11,926 released registers keep their names, 9 new, r20); the sign-off command's equiv item and the frozen clock-tree item with only the 9 new flops excepted
+   * - N4
+     - Chain 7 is on ``pclk``, so "the nearest chain" could put a ``clk`` flop there, which breaks the floorplan check's chain wiring and the rule that no chain crosses a domain.
+     - low
+     - Each new flop enters a chain of 0 to 6 just ahead of a flop on its own clock leaf (chains 4, 5 and 6 gain 1, 3 and 5 flops).
+     - ``scan-sim-ecn`` through every chain; ``check-floorplan-ecn`` (chain wiring, scan coverage)
+   * - N5
+     - The plan's estimate of 15 to 25 new flops was high.
+     - low
+     - The estimate is 9 (4 of byte 15 in the window, 1 in the check stage, 2 in the record queue, 2 for the context select), and synthesis of the patched RTL gives exactly these 9.
+     - the register comparison of ``make ecn-registers``
+
 Surviving mutants
 -----------------
 

@@ -951,7 +951,10 @@ configuration is signoff/xlat_fast.toml, ``make fast-handoff`` writes its
 views into ``build/flow/handoff_fast`` from the sign-off folder
 ``build/signoff/fast``, and ``make fast-check-handoff`` reads them back. The
 files of the hand-off are those listed under Hand-off. Figures below are
-from run r19, the closing run of release 1.3 (commit c72b9ae).
+from run r19, the closing run of release 1.3 (commit c72b9ae). The grade
+keeps release 1.3's function: it has none of the ECN layout's changes below,
+so it ignores the outer ECN, never gives reason 14 and stores bit 70 of the
+context word as zero.
 
 .. list-table:: What the grade keeps from the 1.0 GHz block
    :header-rows: 1
@@ -1061,3 +1064,92 @@ hierarchy the drop of the top adds to these figures.
 The grade's timing views read within 1.03 ps of flat timing at every port
 and corner (the hold of ``s_axis_tready`` reads that much high at SS, run
 r19), under the read-back check's 2 ps.
+
+ECN layout
+----------
+
+The ECN layout adds ECN at decapsulation and encapsulation to the 1.0 GHz
+block as a functional ECO of the monitor layout: the outer ECN, the
+decapsulation table, reason 14 ``ECN_DROP`` and context bit 70 ``ECN_COPY``
+of the interface document (Explicit congestion notification). Its sign-off
+configuration is signoff/xlat_ecn.toml, ``make handoff-ecn`` writes its views
+into ``build/flow/handoff_ecn`` from the sign-off folder ``build/signoff/ecn``,
+and ``make check-handoff-ecn`` reads them back. The files of the hand-off are
+those listed under Hand-off. Figures below are from run r20, its first
+sign-off.
+
+.. list-table:: What the ECN layout keeps from the monitor layout
+   :header-rows: 1
+
+   * - Item
+     - As in release 1.2's hand-off
+   * - slot
+     - the outline, origin, rows, orientations and offsets of Outline and origin and of Orientation and the bump array
+   * - pins
+     - every port name, edge, layer, place and order; ``make check-pins-ecn`` compares the ECN abstract with the monitor layout's
+   * - grid and bumps
+     - the same straps, bump map and feed points; V7, M8, V8 and M9 are held by the frozen check
+   * - M8 opening and keep-out
+     - the cut straps and clear areas of Process-monitor keep-out; ``make check-monitor-window-ecn`` passes on the ECN hand-off
+   * - clocks, modes and port budgets
+     - ``clk`` at 1.0 GHz and ``pclk``, ``func`` and ``shift``, every port budget, and the clock tree of Clocks
+   * - placement and clock tree
+     - no cell of the monitor layout moves, and the tree keeps its cells, places and sinks, the new flops aside
+
+.. list-table:: What differs
+   :header-rows: 1
+
+   * - Item
+     - Monitor layout (release 1.2)
+     - ECN layout
+   * - decapsulation
+     - the inner type of service is the inner traffic class
+     - bits 1:0 follow the decapsulation table, always on
+   * - reason 14
+     - never given
+     - outer CE with inner Not-ECT, after ``LOOKUP_MISS``, counted in ``EXCEPTIONS``
+   * - context bit 70
+     - stored as zero; the four context macros' ``wd_in[70]`` pins are tied low
+     - ``ECN_COPY``, stored and read back; the four pins take the staging flop of bit 70
+   * - outer type of service bits 1:0
+     - the template's
+     - the template's, or the departing inner ECN with ``ECN_COPY`` set
+   * - cells
+     - 41,465 placed
+     - 41,615 placed: 210 added (151 gates of the patch, 9 scan flops, 49 buffers that shield start nets, 1 from the repair), 60 removed
+   * - flip-flops and chains
+     - 11,926; chains 4, 5 and 6 of 1,692, 1,691 and 1,692
+     - 11,935; chains 4, 5 and 6 of 1,693, 1,694 and 1,697 (``build/flow/ecn/scan_chains.txt``)
+
+.. list-table:: Worst slack of the ECN layout by mode and corner (ps), run r20
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +81.8
+     - +214.2
+     - +273.3
+     - +28.9
+     - +19.0
+     - +6.4
+   * - shift
+     - +785.7
+     - +857.1
+     - +895.2
+     - +25.2
+     - +14.3
+     - +6.4
+
+The worst paths are release 1.2's. The 58 ends that the patch changed have
+at least +94.4 ps of setup and +12.7 ps of hold, and the four ``wd_in[70]``
+pins +23.5 to +58.3 ps of hold at FF. Power at the workload is 94.7 mW. The
+drop is that of the monitor layout to within 0.1 mV: VDD 14.6 mV (2.09%,
+2.61% at 1.25 times) at the payload FIFO's lane 2 and VSS 11.3 mV (1.62%,
+2.03% at 1.25 times) at tag way 0, estimates on the macros' assumed power.
+

@@ -223,9 +223,19 @@ router's markers after detailed routing.
      - 7,317
      - 41,497
      - r19_release_1_3.rst
+   * - r20
+     - ECN functional ECO of the monitor layout to GDS, its sign-off with --record: SIGNOFF PASS for xlat_ecn (29 checks)
+     - +81.8
+     - 0
+     - +6.4
+     - not globally routed again; the patch's nets are routed incrementally
+     - 0
+     - 7,295
+     - 41,615
+     - r20_ecn_first_signoff.rst
 
 ``signoff.csv`` is generated: the sign-off command writes it in a run with
 ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), here run r11 for
-``xlat``, run r13 for ``xlat_monitor`` and run r16 for ``xlat_fast``, and
-later runs are held to its figures. Run r14 renewed the bench figures of both with the new testbench,
+``xlat``, run r13 for ``xlat_monitor``, run r16 for ``xlat_fast`` and run
+r20 for ``xlat_ecn``, and later runs are held to its figures. Run r14 renewed the bench figures of both with the new testbench,
 and they came out unchanged.
