@@ -130,6 +130,25 @@ nets (one resize, one buffer), and the run passes electrical.
      - +577.8 to +628.6
      - +23.5, +49.9, +57.1, +58.3 at FF
 
+The repair's one buffer and one resize fixed the two slews and moved only
+the ends below. Every other changed end reads the same before and after.
+
+.. list-table:: Changed ends that the repair moved, routed patch against final layout (setup and hold, ps)
+   :header-rows: 1
+
+   * - End
+     - Before repair
+     - After repair
+   * - ``wd_in[70]`` of context ways 0, 1, 2, 3
+     - +559.0 to +508.3, hold +48.6, +75.2, +81.4, +82.8
+     - +628.6 to +577.8, hold +23.5, +49.9, +57.1, +58.3
+   * - ``u_lookup.hit_stage_q/SI``
+     - +661.0, hold +70.9
+     - +850.4, hold +21.1
+   * - ``u_lookup.result_context_q[88]/D``
+     - +588.5, hold +109.7
+     - +666.1, hold +86.6
+
 ``build/flow/ecn/changed_ends.txt`` lists all 58, and ``check-ends-ecn``
 fails any under +81.8 ps of setup or +6.5 ps of hold. The block's worst
 figures stay on release 1.2's paths: setup +81.75 ps at SS (release 1.2
