@@ -196,8 +196,9 @@ SIGNOFF_STEPS := eco signoff-run handoff check-handoff check-handoff-bad check-s
 	handoff-monitor check-handoff-monitor check-monitor-window check-monitor-window-bad
 GRADE_STEPS := $(addprefix fast-,eco signoff-run handoff check-handoff check-slvt check-drop check-floorplan-final \
 	scan-sim xcheck-netlist check-clock-tree)
-COMPARE_STEPS := check-pins-fast check-pins-fast-bad check-monitor-window-fast compare-drop-ecn check-pins-ecn
-LANE_ECN_STEPS := $(filter-out compare-drop-ecn check-pins-ecn,$(ECN_STEPS))
+COMPARE_STEPS := check-pins-fast check-pins-fast-bad check-monitor-window-fast compare-drop-ecn compare-drop-ecn-bad \
+	check-pins-ecn
+LANE_ECN_STEPS := $(filter-out $(COMPARE_STEPS),$(ECN_STEPS))
 SIGNOFF_LOGS := $(SIGNOFF_SIM_ROOT)/build/signoff-steps
 
 .PHONY: signoff signoff-run check-floorplan-final signoff-released signoff-grade signoff-ecn signoff-compare

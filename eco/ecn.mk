@@ -185,8 +185,8 @@ check-floorplan-ecn:
 
 # Compare each rail's drop with the monitor layout's
 compare-drop-ecn:
-	$(CHECK_PYTHON) $(XLAT_ROOT)/eco/compare_drop.py --before $(XLAT_ROOT)/$(MONITOR_SIGNOFF)/ir \
-		--after $(XLAT_ROOT)/$(ECN_SIGNOFF)/ir --keepout $(MONITOR_KEEPOUT) --out $(ECN_BUILD)/drop.txt
+	$(CHECK_PYTHON) $(XLAT_ROOT)/eco/ecn_drop.py --before $(XLAT_ROOT)/$(MONITOR_SIGNOFF)/ir \
+		--after $(XLAT_ROOT)/$(ECN_SIGNOFF)/ir --out $(ECN_BUILD)/drop.txt
 
 handoff-ecn check-handoff-ecn: %-ecn:
 	$(MAKE) --no-print-directory $* HANDOFF_VARIANT=ecn SIGNOFF_DIR=$(XLAT_ROOT)/$(ECN_SIGNOFF)
@@ -230,3 +230,17 @@ ECN_BENCH_BAD_LIST := $(XLAT_ROOT)/tests/cases/ecn_bench_bad_cases.txt
 ecn-bench-bad: $(ECN_TREE)/files.f
 	$(MAKE) --no-print-directory bench-bad SIM_ROOT=$(ECN_TREE) BENCH_BAD_LIST=$(ECN_BENCH_BAD_LIST) \
 		SIM_BUILD=$(XLAT_ROOT)/build/tb_ecn
+
+# Raise one VDD pin's drop over the limit in a copy of the ECN analysis, and expect the comparison to fail
+.PHONY: compare-drop-ecn-bad
+compare-drop-ecn-bad:
+	@rm -rf $(ECN_BUILD)/drop_bad; mkdir -p $(ECN_BUILD)/drop_bad
+	@cp $(XLAT_ROOT)/$(ECN_SIGNOFF)/ir/VSS.voltage.csv $(ECN_BUILD)/drop_bad/
+	@awk -F, 'BEGIN { OFS = "," } NR == 2 { $$6 = "0.680000" } { print }' $(XLAT_ROOT)/$(ECN_SIGNOFF)/ir/VDD.voltage.csv \
+		> $(ECN_BUILD)/drop_bad/VDD.voltage.csv
+	@if $(CHECK_PYTHON) $(XLAT_ROOT)/eco/ecn_drop.py --before $(XLAT_ROOT)/$(MONITOR_SIGNOFF)/ir \
+		--after $(ECN_BUILD)/drop_bad --out $(ECN_BUILD)/drop_bad/drop.txt > $(ECN_BUILD)/drop_bad/run.log 2>&1; then \
+		echo "FAIL  compare-drop-ecn-bad: a pin 20 mV down passed"; exit 1; fi; \
+	grep -q '^FAIL  ecn_drop: a rail passes' $(ECN_BUILD)/drop_bad/run.log \
+		|| { tail -n 5 $(ECN_BUILD)/drop_bad/run.log; echo "FAIL  compare-drop-ecn-bad: the run failed for another reason"; exit 1; }; \
+	echo "PASS  compare-drop-ecn-bad: a VDD pin 20 mV down (3.6% at 1.25 times) rejected"
