@@ -183,6 +183,21 @@ In the same build, ``check-slvt-ecn`` (4.2% SLVT), ``check-floorplan-ecn``
 among them), ``scan-sim-ecn`` (8 chains in order, every one of 11,935
 flip-flops), ``xcheck-netlist-ecn`` (every control output known after
 reset), ``equiv-ecn`` (the ECN netlist proved equal to the patched RTL) and
-``check-ends-ecn`` passed. The remaining steps of the lane (hand-off, its
-read-back, the clock tree, the monitor opening, the pins, the drop) and the
-release bars ran in the closing run.
+``check-ends-ecn`` passed, and so did the rest of the lane:
+``bench-released-ecn``, ``handoff-ecn`` and ``check-handoff-ecn`` (every port
+of the views within 0.45 ps of flat timing), ``check-drop-ecn`` (VDD 2.612%,
+VSS 2.026% at 1.25 times, as the monitor layout), ``check-clock-tree-ecn``
+(worst clock pin 57.2 ps at SS, 41.0 at TT, 34.4 at FF; all 18 macro clock
+pins in their bands) and ``check-pins-ecn`` against the monitor layout's
+abstract.
+
+Two steps failed. ``compare-drop-ecn`` ran the monitor ECO's comparison,
+which wants the same pins on both sides ("VDD: the two analyses list
+different pins"); the ECN layout has its own comparison now
+(eco/ecn_drop.py, with a bad case), which reads the worst drop the same to
+0.002 mV and every shared pin within +0.076 and -0.245 mV.
+``check-monitor-window-ecn`` failed on "released ... base/6_final.gds
+changed": this checkout's released GDS had been written again since the
+monitor stage summed it, with the same DEF checksum, because the GDS is not
+the same byte for byte from one writing to the next. The check holds within
+one build, and the closing run runs it so.
