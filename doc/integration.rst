@@ -1076,7 +1076,8 @@ configuration is signoff/xlat_ecn.toml, ``make handoff-ecn`` writes its views
 into ``build/flow/handoff_ecn`` from the sign-off folder ``build/signoff/ecn``,
 and ``make check-handoff-ecn`` reads them back. The files of the hand-off are
 those listed under Hand-off. Figures below are from run r20, its first
-sign-off.
+sign-off, and run r21, the closing run of release 1.4 (commit a7ca250), read
+the same. The ECN layout is release 1.4's current 1.0 GHz hand-off.
 
 .. list-table:: What the ECN layout keeps from the monitor layout
    :header-rows: 1

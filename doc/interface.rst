@@ -361,9 +361,10 @@ Explicit congestion notification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 This section holds for the layout of sign-off configuration ``xlat_ecn``,
-the functional ECO of the 1.0 GHz hand-off (the layout with the M8 opening),
-which is planned as release 1.4. Releases 1.0 to 1.3 (configurations
-``xlat``, ``xlat_monitor`` and ``xlat_fast``) ignore the outer ECN, copy the
+the functional ECO of release 1.2's hand-off (the layout with the M8
+opening), which is release 1.4's 1.0 GHz hand-off. The layouts of configurations ``xlat``,
+``xlat_monitor`` and ``xlat_fast`` (releases 1.0 to 1.3, and beside the ECN
+layout in release 1.4) ignore the outer ECN, copy the
 traffic class unchanged, never give reason 14 and store bit 70 of the
 context word as zero. Both behave alike for a packet whose outer ECN is
 Not-ECT in a tunnel whose bit 70 is clear.

@@ -233,6 +233,16 @@ router's markers after detailed routing.
      - 7,295
      - 41,615
      - r20_ecn_first_signoff.rst
+   * - r21
+     - make signoff with the release bars from a clean clone: SIGNOFF PASS for xlat, xlat_monitor, xlat_fast and xlat_ecn, 57 of 57 own steps, release 1.4; figures of the ECN layout (the others are r13's and r19's)
+     - +81.8
+     - 0
+     - +6.4
+     - not globally routed again (as r20)
+     - 0
+     - 7,295
+     - 41,615
+     - r21_release_1_4.rst
 
 ``signoff.csv`` is generated: the sign-off command writes it in a run with
 ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), here run r11 for
