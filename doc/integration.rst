@@ -14,8 +14,10 @@ plan (Fluteon-XLAT plan).
 Figures carry the run that made them. Run r11 is the closing sign-off of
 the layout of commit 326c001, and its verdict is SIGNOFF PASS. Run r13
 rebuilt that layout, signed it off again, and signed off the M8 opening over
-the monitor's bump, which is the layout of the current hand-off. Its
-slack, clock, power and drop items read as r11's to the last digit. Figures that
+the monitor's bump, which is release 1.2's hand-off. Its slack, clock,
+power and drop items read as r11's to the last digit. Release 1.4's current
+hand-off is the ECN layout (see ECN layout), a functional ECO of that
+layout. Figures that
 rest on the macros' typical-only timing view or on their assumed power are
 estimates.
 
