@@ -249,6 +249,7 @@ fast-%:
 
 # Testbench, continuous-integration and check targets
 include $(XLAT_ROOT)/tools/sim.mk
+include $(XLAT_ROOT)/tests/formal/formal.mk
 include $(XLAT_ROOT)/ci.mk
 include $(XLAT_ROOT)/signoff.mk
 include $(XLAT_ROOT)/clock_checks.mk
