@@ -428,14 +428,84 @@ the monitor configuration, before any script was written.
      - The estimate is 9 (4 of byte 15 in the window, 1 in the check stage, 2 in the record queue, 2 for the context select), and synthesis of the patched RTL gives exactly these 9.
      - the register comparison of ``make ecn-registers``
 
+Mutant draws after release 1.4
+------------------------------
+
+Before the testbench was frozen again, the sign-off command's mutant check
+was drawn with seeds 2, 3 and 4 on the released and the ECN configuration
+(run r22). A survivor that a port can show is answered by a test. One that
+changes no port in any reachable state is decided by a proof of ``make
+proof-mutants`` on the whole ``xlat`` top: an invariant, or a copy of the
+module with the mutation bound beside the real one, fed the real one's
+inputs, with the outputs of the two proved equal (abc pdr, from a start of
+zeros, with the 14 macros, the two back-pressure nets of the ingress and the
+tag-clear count cut free, which only adds behaviour). The same comparison on
+the module alone, with free inputs, fails in a few cycles, which is why the
+command's own proof of about a minute did not decide them. Three stay open
+with their reason. The design did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 36 36
+
+   * - ID
+     - Place and mutation (seed)
+     - What it changes
+     - Answer
+   * - M1
+     - ``rtl/xlat_tag_ram.sv:13``, tag way 2 set address bit 7 stuck at 1 (2)
+     - Two sets of way 2 that differ in bit 7 share one word. A way that loses an address bit still reads back what it wrote, so only two live entries of that way in such a pair show it, and no run filled a way that far.
+     - Test: ``tables`` fills every set of every tag way, so each bit of each way's set address parts live pairs, reads every entry back over APB and sends a packet through each. The context tables and the templates get the same pattern. Bad cases ``bench_tag_way2_bit7``, ``bench_context_way1_bit4``, ``bench_template_high_bit5``.
+   * - M2
+     - ``rtl/xlat_encapsulator.sv:56``, one input of the outer checksum's carry-save term stuck at 1 (3)
+     - The outer IPv4 header checksum is wrong when bit 5 of address bytes 13, 15 and 17 of the template's header are 0, 1 and 0. Every template of the bench had source 198.51.100.x, whose byte 13 holds that bit at 1.
+     - Test: the capacity templates draw all eight outer address bytes. Bad case ``bench_outer_checksum_carry``.
+   * - M3
+     - ``rtl/xlat_insert_aligner.sv:89``, bit 4 of the tail's template byte 37 stuck at 0 (3)
+     - The template bytes past the last whole beat lose a bit. Byte 37 is a tail byte only when *T* is 38 to 63 and was a UDP port byte with that bit at 0 in the bench's templates.
+     - Test: the capacity templates have *T* of 60 and 62 with drawn address bytes at byte 37. Bad case ``bench_tail_byte_bit``.
+   * - M4
+     - ``rtl/xlat_apb_slave.sv:107``, ``preset`` stuck at 0 in ``apb_pready`` (4)
+     - An access whose finish is registered at the second ``pclk`` edge after ``presetn`` falls ends at the third edge, where the block is held in reset. The bench judged ``apb_pready`` only from the fourth edge, and its APB master dropped every access at the first edge with ``presetn`` low.
+     - Test: the bench holds ``apb_pready`` low from the third edge, the master keeps an access up through the first two edges, as the specification allows, and ``reset_apb`` fails unless some offset puts a finish at the second edge. Bad cases ``bench_pready_mutant``, ``bench_presetn_sweep_gap``.
+   * - M5
+     - ``rtl/xlat_head_builder.sv:42``, the hit condition of ``decide`` stuck at 1 (2)
+     - A record would be decided before its hit arrives, loading ``decided_q``, the strip descriptor, ``exception_q``, ``reason_q`` and the counter pulses from a stale hit and clearing ``hit_pending_q``.
+     - No port can show it. A lookup starts in its launch cycle and its hit pulse comes two cycles later, and a record reaches the head builder in that cycle at the earliest, so a waiting record always has its hit arriving or held. Proof: the invariant on the whole top (8 s), the miter (38 to 59 s), two reach tasks for both arms, and the head builder alone failing in one cycle; a hit one cycle late fails both (``make proof-decide``, ``proof-decide-bad``).
+   * - M6
+     - ``rtl/xlat_head_builder.sv:93``, ``record.lookup_launched`` stuck at 0 in ``build`` (3)
+     - The head is built as soon as its record is decided, without waiting for the lookup result. Only a two-beat IPv4 or three-beat IPv6 packet (an exception) has its record decided in the cycle of its hit, two cycles before its result, so only its head is built a cycle early, with the same contents. It then leaves one cycle sooner: the lone short packets of ``exceptions`` end 33 cycles earlier in all.
+     - Open. The egress shows only an earlier cycle, with the same beats in the same order, and the specification bounds the latency from above (15 cycles), so no test can fail it without a rule that the specification does not make. ``make proof-build`` shows the early build reached (24 s).
+   * - M7
+     - ``rtl/xlat_patch.sv:41``, ``head_valid`` stuck at 1 in ``stripped_ready`` (3)
+     - The patch takes a stripped beat before its head is present. The short exception of M6 reaches the patch in the cycle in which its head is written, so its first beat waits a cycle, and with the mutant it is taken with the head queue's stale output. The short packets of the bench came in one train, with the heads always ahead.
+     - Test: ``exceptions`` sends each short length in each format alone, after a translated packet and after an idle block, and the translated packet's IPv4 header then lands in the exception's first bytes. Bad case ``bench_patch_take_mutant``.
+   * - M8
+     - ``rtl/xlat_strip_aligner.sv:273``, ``older_first_q`` stuck at 0 in ``drop`` (4)
+     - A packet whose first read beat is also its last and holds no more bytes than the shift would lose that beat. A translated packet holds its whole inner IPv6 header, so its first read beat holds at least the 20 bytes from *S* - 20 on and always more bytes than the shift, and an exception has a shift of 0, so the condition never holds.
+     - Open. No port can show it by that reasoning, but the proof (``make proof-mutants-open``) needs the parser's length checks in its cone and gave no verdict in 900 s.
+   * - M9
+     - ``rtl/xlat_register_file.sv:213``, ``state_q == STATE_TABLE_WAIT`` stuck at 1 in ``table_done`` (4)
+     - The staged tag, context and template registers would load on a table response in any state of the register file.
+     - No port can show it. The lookup answers only an operation that the register file issued, which then waits in ``STATE_TABLE_WAIT``, so the stuck term is true whenever a response comes. Proof: that invariant on the whole top, ``make proof-table`` (3 s); the register file alone differs. A miter of all outputs proved six of seven and gave no verdict on the read data in 900 s (``make proof-mutants-open``).
+   * - M10
+     - ``rtl/xlat_head_builder.sv:144``, the clear of ``result_pending_q`` set to 1 (4)
+     - After the first head with a launched lookup, ``result_pending_q`` stays set, so no later head waits for its result. A translated packet's result always arrives before its record is decided, so, as in M6, only the short exceptions are built a cycle early.
+     - Open, for the reason of M6. ``make proof-pending`` shows the head builder's outputs differ (50 s).
+   * - M11
+     - ``rtl/xlat_translator.sv:113``, the reset term of the sum gate's enable stuck at 0 (4)
+     - ``fields_q``, ``header_partial_q`` and ``delta_partial_q``, which have no reset, keep their values through a reset until the next translation, and so do the header, checksum and delta registers behind them.
+     - No port can show it. Only an exception head written in that time carries the old values, and the patch and insert aligner never read those fields of an exception head. Proof: ``make proof-gate``, the fields of exception heads changed freely leave the payload end's outputs equal (115 s), and the mutated translator gives the same header valid flag, and the same header, delta and TCP flag for every translated head (13 s); the translator alone differs.
+
 Surviving mutants
 -----------------
 
-Two mutants of the sign-off mutant check survive the bench (run r14). Both
-change only when a register loads, and no port or register shows the
-change, so no test can catch them. Each stays here with its reason until
-the RTL changes. Two more survived release 1.2's bench. The interface now
-defines what they change, and the bench catches both (case T8).
+Two mutants of the sign-off mutant check's default draw survive the bench
+(runs r14 and r22). Both change only when a register loads, and no port or
+register shows the change, so no test can catch them. Each stays here with
+its reason until the RTL changes. The survivors of the further draws are
+cases M1 to M11 above. Two more survived release 1.2's bench. The interface
+now defines what they change, and the bench catches both (case T8).
 
 .. list-table::
    :header-rows: 1

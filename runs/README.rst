@@ -243,9 +243,19 @@ router's markers after detailed routing.
      - 7,295
      - 41,615
      - r21_release_1_4.rst
+   * - r22
+     - testbench only: mutant draws with seeds 2, 3 and 4 on xlat and xlat_ecn before and after the new tests, then the sign-off command's design, bench, gate-simulation, coverage and mutant checks with ``--record`` on all four configurations' rebuilt layouts (PARTIAL, every check run passed)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r21's layouts
+     - r21's layouts
+     - r22_mutant_draws.rst
 
 ``signoff.csv`` is generated: the sign-off command writes it in a run with
 ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), here run r11 for
 ``xlat``, run r13 for ``xlat_monitor``, run r16 for ``xlat_fast`` and run
 r20 for ``xlat_ecn``, and later runs are held to its figures. Run r14 renewed the bench figures of both with the new testbench,
-and they came out unchanged.
+and they came out unchanged, as did run r22's for all four.
