@@ -244,6 +244,11 @@ first pass at f2bf740, before the lone short packets, passed alike):
    SIGNOFF PARTIAL xlat (not signed off): 5 passed; not applicable: record; not run: lock, size, equiv, ...
    figures: bench_ingress_gbps=256.0 bench_latency_cycles=14 rtl_simulation_s=7.5 (xlat_fast 307.7 Gb/s, 14 cycles)
 
+The released testbench, unpatched, also passed on the ECN layout's patched
+RTL and on both of its netlists at 2a12b29 (``--only bench,gatesim -D
+design_file=design_ecn_released.json``: bench 15 of 15, 129 s; gatesim 22
+of 22, 780 s at twelve threads).
+
 The ``tables`` run now takes about 520 s on the final netlist from each of
 its four starts (512 us at about 1 us/s), the longest of the gate runs, and
 17.6 s on the synthesized netlist. Every recorded bench figure came out as in runs/signoff.csv, so the file
