@@ -188,7 +188,7 @@ drop invariant (M8) and the register file's miter of every output, which
 proved six of seven outputs and not the read data (M9, decided by its
 invariant). A second try of the drop invariant at commit f941a0a, with a limit of
 3,600 s, was stopped after about 17 minutes at frame 23 of the proof, with
-its proof obligations still growing (11,609 in the last frame).
+the clauses of its frames still growing (11,609 in the deepest).
 The equivalence checker was tried on M5 first and gave no answer
 (tools/README.rst).
 
