@@ -74,10 +74,10 @@ set clk_reset_sync [get_pins {u_clk_reset_sync.stage1_q*/D}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $clk_reset_sync
 set_false_path -hold -from [get_ports rst_n] -to $clk_reset_sync
 
-# Limit presetn to 1 ns into its synchronizer, for the same reason.
-set pclk_reset_sync [get_pins {u_pclk_reset_sync.stage1_q*/D}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn] -to $pclk_reset_sync
-set_false_path -hold -from [get_ports presetn] -to $pclk_reset_sync
+# Limit presetn to 1 ns into its synchronizers on pclk and on clk, for the same reason.
+set presetn_sync [get_pins {u_pclk_reset_sync.stage1_q*/D u_apb_reset_sync.stage1_q*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn] -to $presetn_sync
+set_false_path -hold -from [get_ports presetn] -to $presetn_sync
 
 # Bound APB crossings from pclk to clk
 # Limit the request into its synchronizer to 1 ns. clk and pclk are asynchronous, so no hold relation exists.

@@ -152,10 +152,10 @@ index f9cb1f3..b2b65bf 100644
      logic [6:0]  template_length;
      logic [5:0]  template_index;
 diff --git a/rtl/xlat_register_file.sv b/rtl/xlat_register_file.sv
-index fe9f81e..7d7958f 100644
+index 3b30b58..25b6f7f 100644
 --- a/rtl/xlat_register_file.sv
 +++ b/rtl/xlat_register_file.sv
-@@ -36,7 +36,7 @@ module xlat_register_file
+@@ -37,7 +37,7 @@ module xlat_register_file
    localparam logic [31:0] ID_VALUE = {24'h584C01, 8'(HEADER_WINDOW_BYTES)};
  
    // Fields of the context word, stored in the table

@@ -43,6 +43,7 @@ module xlat
 
   logic              reset;
   logic              preset;
+  logic              apb_reset;
 
   logic              beat_valid;
   logic [255:0]      beat_data;
@@ -152,6 +153,16 @@ module xlat
     .port_reset_n(presetn),
     .scan_mode   (scan_mode),
     .reset       (preset)
+  );
+
+  // Give the register file its own view of presetn
+  // The APB slave clears its request only at the third pclk edge after presetn falls, long after a short rst_n
+  // has ended, so the clk side must know sooner that the request may be stale.
+  xlat_reset_sync u_apb_reset_sync (
+    .clk         (clk),
+    .port_reset_n(presetn),
+    .scan_mode   (scan_mode),
+    .reset       (apb_reset)
   );
 
   // Ingress and payload FIFO
@@ -448,6 +459,7 @@ module xlat
   ) u_register_file (
     .clk                 (clk),
     .reset               (reset),
+    .apb_reset           (apb_reset),
     .scan_en             (scan_en),
     .request_raw         (request),
     .request_address     (request_address),

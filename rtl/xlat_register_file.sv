@@ -6,6 +6,7 @@ module xlat_register_file
 ) (
   input  logic            clk,
   input  logic            reset,
+  input  logic            apb_reset,
   input  logic            scan_en,
   input  logic            request_raw,
   input  logic [11:0]     request_address,
@@ -48,6 +49,7 @@ module xlat_register_file
 
   state_t      state_q;
   logic        request_sync;
+  logic        request_valid;
   logic        acknowledge_q;
   logic        keep_acknowledge;
   logic        busy_q;
@@ -112,10 +114,15 @@ module xlat_register_file
     .data_out(request_sync)
   );
 
+  // Ignore the request while presetn is low
+  // The APB slave's request and access fields can hold a stale access until its own reset acts, so no access is
+  // taken or kept while presetn is seen low here. An access held through rst_n alone still runs after it.
+  assign request_valid = request_sync & ~apb_reset;
+
   // Run the handshake
   // A reset keeps the acknowledge of a finished access until the request falls. Its response is then never
   // replaced by a repeat of the access while the pclk side samples it.
-  assign keep_acknowledge = acknowledge_q & request_sync;
+  assign keep_acknowledge = acknowledge_q & request_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -125,7 +132,7 @@ module xlat_register_file
     end else begin
       case (state_q)
         STATE_IDLE: begin
-          if (request_sync) begin
+          if (request_valid) begin
             state_q <= STATE_EXECUTE;
             busy_q <= 1'b1;
           end
@@ -164,7 +171,7 @@ module xlat_register_file
 
   // Copy the access
   // The APB fields are stable while the request is high, so the synchronized request qualifies them.
-  assign copy = (state_q == STATE_IDLE) & request_sync;
+  assign copy = (state_q == STATE_IDLE) & request_valid;
 
   xlat_clock_gate u_access_gate (
     .clk      (clk),
@@ -374,13 +381,16 @@ module xlat_register_file
   // Snapshot the high word on a low read
   xlat_clock_gate u_snapshot_gate (
     .clk      (clk),
-    .enable   (execute & ~access_write_q & select_counter & ~counter_high),
+    .enable   (reset | (execute & ~access_write_q & select_counter & ~counter_high)),
     .scan_en  (scan_en),
     .gated_clk(snapshot_clk)
   );
 
   always_ff @(posedge snapshot_clk) begin
-    snapshot_q <= counter_read[counter_index][63:32];
+    if (reset)
+      snapshot_q <= '0;
+    else
+      snapshot_q <= counter_read[counter_index][63:32];
   end
 
   // Select the read value
