@@ -386,7 +386,7 @@ and nets, and the macros by 10%.
      - none
      - no port delay
      -
-     - 1 ns from the pin to the first stage of the domain's synchronizer, with no hold check
+     - 1 ns from the pin to the first stage of each of its synchronizers, with no hold check. ``presetn`` has two, one on ``pclk`` and one on ``clk``.
    * - ``scan_en``, ``scan_mode``
      - none
      - held at 0
@@ -504,8 +504,10 @@ Resets
 ------
 
 Each reset is asynchronous at the pin and is synchronized inside the block by
-two flip-flops of its own clock. The two resets are independent, and either
-may be asserted at any time, alone or together with the other.
+two flip-flops of its own clock. ``presetn`` is also synchronized by two
+flip-flops of ``clk`` for the register file. The two resets are
+independent, and either may be asserted at any time, alone or together with
+the other.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -515,23 +517,28 @@ may be asserted at any time, alone or together with the other.
      - Effect alone
    * - ``rst_n``
      - 4 cycles of ``clk``, with ``clk`` running
-     - Every ``clk`` flip-flop that holds state is cleared and packets in flight are lost. After the release the tags are cleared for 256 cycles, with ``s_axis_tready`` low, ``STATUS.CLEAR_BUSY`` set and table operations held, and the first beat can be taken no later than 270 cycles after the release. An APB access that is still held is carried out after the clear.
+     - Every ``clk`` flip-flop that holds state is cleared and packets in flight are lost. After the release the tags are cleared for 256 cycles, with ``s_axis_tready`` low, ``STATUS.CLEAR_BUSY`` set and table operations held, and the first beat can be taken no later than 270 cycles after the release. The contexts and templates keep their contents. The order of an APB access and the reset is free. The access is carried out either before the reset takes hold, which then clears what it wrote to registers and tags, or after the reset (a table operation after the tag clear).
    * - ``presetn``
      - 4 cycles of ``pclk``, with ``pclk`` running
-     - The APB slave returns to idle with ``apb_pready`` low. The ``clk`` side finishes an access that it has copied. Traffic is not affected.
+     - The APB slave returns to idle with ``apb_pready`` low. The ``clk`` side finishes an access that it has copied, and copies no new one from the second ``clk`` edge after ``presetn`` falls to the second after it rises. Traffic is not affected.
    * - both
      -
-     - Both of the above. With the register file idle after ``rst_n``, an APB access can start as soon as ``presetn`` ends.
+     - Both of the above, either one first, each falling at least one cycle of ``clk`` before the other rises, as at power-up. No access that a master did not make is carried out, and every register reads its reset value afterwards. With the register file idle after ``rst_n``, an APB access can start as soon as ``presetn`` ends.
 
 ``rst_n`` drops every packet inside the block, including one partly
 received or partly sent, and the block takes the next accepted beat as the
 first beat of a packet. Your neighbours of the two streams must therefore
-keep this rule:
+keep this rule, judging "begun" at the third rising edge of ``clk`` after
+``rst_n`` falls, where the reset takes hold inside the block:
 
-* the sender abandons a packet that it had begun when ``rst_n`` was asserted,
-  and resumes with the first beat of a new packet;
+* the sender abandons a packet that it had begun, and resumes with the
+  first beat of a new packet;
 * the receiver discards a packet that it had begun to receive without its
-  last beat when ``rst_n`` was asserted.
+  last beat.
+
+The block still takes and gives beats at the first two edges. At the third
+it takes none, but your receiver can still take a beat that is waiting on
+the egress, and that beat counts.
 
 ``presetn`` does not touch either stream.
 
@@ -559,7 +566,7 @@ kit's scan flip-flop has only an inverted output.
    * - ``scan_mode``
      - 0
      - 1
-     - selects each port reset directly in place of its synchronizer
+     - selects each port reset directly in place of its synchronizers
 
 In shift, both clocks run at 100 MHz. The lengths below come from the chain
 list ``build/flow/scan_chains_cts.txt``, which flow/scan_reorder.tcl writes

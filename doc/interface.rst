@@ -32,19 +32,30 @@ Clocks and resets
      - Reset of the ``pclk`` domain, active low, asynchronous at the port.
 
 Each reset is synchronized inside the block by two flip-flops of its own
-clock. You must hold ``rst_n`` low for at least 4 cycles of ``clk`` and
+clock, and ``presetn`` also by two flip-flops of ``clk`` for the register
+file. You must hold ``rst_n`` low for at least 4 cycles of ``clk`` and
 ``presetn`` low for at least 4 cycles of ``pclk``, with the clock running.
 The two resets are independent, and either may be asserted at any time,
 alone or together with the other. Because of the synchronizer, a domain
 still takes its inputs at the first two rising edges of its clock after
 its reset port falls, and ignores them from the third edge on until it
-leaves reset. An APB access that starts in those two cycles is therefore
-carried out.
+leaves reset.
+
+The register file takes no new APB access while it sees ``presetn`` low,
+from the second rising edge of ``clk`` after ``presetn`` falls to the second
+after it rises. An access that it has not taken by then is not carried
+out, and neither is one that the APB slave starts in the first two cycles
+of ``pclk`` after the fall. Both resets are asserted together when each falls at
+least one cycle of ``clk`` before the other rises, either one first. At
+power-up you must assert them together. Together, and each at its minimum
+length or longer, they carry out no access that a master did not make, and
+every register reads its reset value afterwards.
 
 After ``rst_n`` is released the block writes every tag entry invalid, which
 takes 256 cycles, and ``s_axis_tready`` stays low until that is done. The
-first ingress beat can be accepted no later than 270 cycles after the
-release. The status bit ``STATUS.CLEAR_BUSY`` is set during this time.
+contexts and templates keep their contents. The first ingress beat can be
+accepted no later than 270 cycles after the release. The status bit
+``STATUS.CLEAR_BUSY`` is set during this time.
 
 Ingress stream
 --------------
@@ -144,8 +155,8 @@ Egress stream
 Packets leave in the order in which they arrived, one beat per cycle while
 ``m_axis_tready`` is high. Every egress output comes from a flip-flop.
 ``m_axis_tvalid`` never falls without a transfer, and the beat does not
-change while it waits. The egress may pause within a packet when the
-ingress has paused within a packet.
+change while it waits. The egress may pause within a packet only when the
+ingress paused within the same packet.
 
 A translated packet leaves at most as many beats as it arrived in. With no
 back-pressure and no ingress pause, a receiver that is always ready takes
@@ -160,12 +171,18 @@ Resets and the streams
 ``rst_n`` drops every packet inside the block, including one that is partly
 received or partly sent. After the reset the block takes the next accepted
 beat as the first beat of a packet. Because neither neighbour can tell a
-continued packet from a new one, the following rule holds at both streams:
+continued packet from a new one, the following rule holds at both streams,
+where "begun" is judged at the third rising edge of ``clk`` after ``rst_n``
+falls, the edge at which the reset takes hold inside the block:
 
-* the sender abandons a packet that it had begun when ``rst_n`` was
-  asserted, and resumes with the first beat of a new packet;
+* the sender abandons a packet that it had begun, and resumes with the
+  first beat of a new packet;
 * the receiver discards a packet that it had begun to receive without its
-  last beat when ``rst_n`` was asserted.
+  last beat.
+
+The block still takes and gives beats at the first two edges. At the third
+it takes none, but the receiver can still take a beat that is waiting on
+the egress, and that beat counts.
 
 ``presetn`` does not touch either stream.
 
@@ -257,7 +274,9 @@ the two outer IP versions with each of the four GTP-U lengths. The block
 does not check the outer IPv4 header checksum, the UDP length, the GTP-U
 length or the UDP checksum, and it does not compare the inner payload
 length with the bytes received. A translated packet's lengths follow its
-inner header.
+inner header. The inner payload length must be at most 65515 − (*T* − *O*),
+with *T* and *O* of the tunnel's template, so that every new length fits in
+16 bits.
 
 Translated packet
 ~~~~~~~~~~~~~~~~~
@@ -318,8 +337,8 @@ IPv6 source and destination is taken out and that of the four words of the
 IPv4 source and destination is put in. A UDP checksum that comes out as
 0x0000 is sent as 0xFFFF. An incoming UDP checksum of 0x0000 is adjusted
 like any other value. The checksum lies at offset 6 of a UDP header and 16
-of a TCP header. If the packet ends before the checksum, nothing is
-written.
+of a TCP header. If the packet ends before the last byte of the checksum,
+nothing is written.
 
 Template and encapsulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -491,7 +510,10 @@ Except for the APB slave itself, every register lives in the ``clk``
 domain, and each access crosses to it by a request and acknowledge
 handshake, so an access takes several cycles of ``pclk`` (see APB
 timing). An access to an unmapped address or a write to a read-only
-register ends with ``apb_pslverr`` set and changes nothing.
+register ends with ``apb_pslverr`` set and changes nothing. An address
+whose two low bits are not zero is unmapped. Bits of ``CTRL`` and
+``STAGE_TAG`` outside their fields read as zero, and ``TABLE_CMD`` reads
+back all 32 bits written.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -520,7 +542,7 @@ register ends with ``apb_pslverr`` set and changes nothing.
      - ``TABLE_CMD``
      - RW
      - 0
-     - a write starts a table operation and completes when it is done; a read returns the last command
+     - a write starts a table operation and completes when it is done. A read returns the last command carried out, which a refused entry write leaves unchanged.
    * - 0x020
      - ``STAGE_TEID``
      - RW
@@ -550,7 +572,7 @@ register ends with ``apb_pslverr`` set and changes nothing.
      - ``COUNTER``\ *n*\ ``_HI``
      - RW
      - 0
-     - a read returns the snapshot; a write sets bits 63:32 of counter *n*
+     - a read returns the snapshot, which ``rst_n`` clears, so it returns 0 until the first ``_LO`` read after the reset. A write sets bits 63:32 of counter *n*.
 
 Staged values are cleared by ``rst_n``. Unused bits of the staged context
 read as written, but bits outside the context word's fields are stored as
@@ -570,13 +592,13 @@ zero in the table.
      - last egress beat taken by the receiver
    * - 2
      - ``TRANSLATED``
-     - packet decided for translation
+     - packet decided for translation, when its record is joined with its lookup, before its first egress beat is offered
    * - 3
      - ``EXCEPTIONS``
-     - packet decided as an exception
+     - packet decided as an exception, at the same point
    * - 4
      - ``LOOKUP_MISSES``
-     - packet whose reason is ``LOOKUP_MISS``
+     - packet whose reason is ``LOOKUP_MISS``, at the same point
    * - 5
      - ``PARITY_ERRORS``
      - lookup that met a tag way with odd parity
@@ -646,10 +668,10 @@ Concurrent requests
      - the head keeps the template that its lookup read
    * - ``CTRL`` write against a packet in flight
      - the packet follows the value in force when its record is joined with its lookup
-   * - ``rst_n`` during an APB access
-     - the access waits; it completes after the reset, and a table operation cut by the reset is carried out again after the tag clear, on the cleared tables
+   * - ``rst_n`` alone during an APB access
+     - The order is free. The access is carried out either before the reset takes hold, which then clears what it wrote (contexts and templates aside), or after the reset (a table operation after the tag clear, on the cleared tags). It ends with its result, during or after the reset.
    * - ``presetn`` during an APB access
-     - the ``clk`` side completes the access whole and discards the result; the APB slave starts no new access until the ``clk`` side is idle again
+     - An access that the ``clk`` side has taken is completed whole and its result discarded. One that it has not taken when it sees ``presetn`` low is not carried out. The APB slave starts no new access until the ``clk`` side is idle again.
 
 APB timing
 ~~~~~~~~~~
@@ -657,17 +679,21 @@ APB timing
 ``apb_pready`` comes from a flip-flop and is held low while ``presetn`` is
 asserted inside the block. An access starts with ``apb_psel`` high and
 ``apb_penable`` low, and ends at the first edge with ``apb_psel``,
-``apb_penable`` and ``apb_pready`` high. ``apb_prdata`` and ``apb_pslverr``
-are valid in that cycle and keep their values until the next access ends,
-and ``presetn`` clears ``apb_pslverr``. The master holds the address,
-control and write data steady until then.
+``apb_penable`` and ``apb_pready`` high. The master holds the address,
+control and write data steady until then. ``apb_prdata`` and
+``apb_pslverr`` are valid in that cycle and keep their values until the
+next access ends or ``presetn`` falls, and ``presetn`` clears
+``apb_pslverr``.
 
 When ``clk`` runs at least eight times as fast as ``pclk``, an access other
 than a write to ``TABLE_CMD`` ends at the fourth rising edge of ``pclk``
-after ``apb_penable`` rises, whether it follows the previous access at once
-or later, as long as no reset is asserted during it or during the access
-before it. A write to ``TABLE_CMD`` also waits for its table slot and for
-the end of the tag clear.
+after ``apb_penable`` rises, or at the fifth when its setup phase follows
+the end of the previous access at once, as long as no reset is asserted
+during it or during the access before it. An access whose ``apb_penable``
+rises at the first or second edge of ``pclk`` after ``presetn`` rises ends
+at the seventh edge after the release. Outside the tag clear, a write to
+``TABLE_CMD`` ends at most one edge later than another access. During the
+clear it waits for the clear to end.
 
 Test
 ----
@@ -686,7 +712,7 @@ Test
    * - ``scan_mode``
      - 1
      - in
-     - Test mode. Selects each port reset directly in place of its synchronizer.
+     - Test mode. Selects each port reset directly in place of its synchronizers.
    * - ``scan_in``
      - 8
      - in

@@ -270,6 +270,17 @@ both the synchronized busy and acknowledge are low. This is a four-phase
 handshake in which the fields are stable while they are read, so each
 crossing is either a synchronizer or data qualified by one.
 
+``presetn`` also crosses to ``clk``, through the reset synchronizer
+``u_apb_reset_sync`` (two flip-flops, bypassed by ``scan_mode`` like the
+others), which only the register file reads. It is needed because the APB
+slave clears its request only at the third ``pclk`` edge after ``presetn``
+falls, and its access fields have no reset, so the request and the fields
+can hold a stale access long after a short ``rst_n`` has ended. While this synchronizer shows ``presetn`` low,
+the register file copies no new access from the request, and ``rst_n``
+does not keep the acknowledge of a finished access. It shows the release two
+``clk`` edges after ``presetn`` rises, long before the APB slave leaves its
+own reset, so it lengthens no APB access.
+
 Resets
 ------
 
@@ -279,11 +290,11 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Every ``clk`` flip-flop that holds state is cleared: streams, queues, FIFO pointers, staging, control, counters and the identification counter. Packets in flight are lost. After release the tag clear runs for 256 cycles, with ``s_axis_tready`` low and table operations held. A request that the APB slave is still holding is copied again and carried out after the clear.
+     - Every ``clk`` flip-flop that holds state is cleared: streams, queues, FIFO pointers, staging, control, counters with their snapshot and the identification counter. Packets in flight are lost. After release the tag clear runs for 256 cycles, with ``s_axis_tready`` low and table operations held. The contexts and templates keep their contents. The order of an APB access and the reset is free. The register file keeps the acknowledge of a finished access through the reset while the request is high, so an access carried out before the reset takes hold ends with its result, and the reset then clears what it wrote to registers and tags. An access that the reset meets first is copied again when the reset ends and carried out at once, a table operation after the tag clear on the cleared tags.
    * - ``presetn`` alone
-     - The APB slave returns to idle with ``apb_pready`` low. The ``clk`` side finishes any access that it has copied, and raises and drops its acknowledge by itself. Traffic is not affected.
+     - The APB slave returns to idle with ``apb_pready`` low. The ``clk`` side finishes any access that it has copied, and raises and drops its acknowledge by itself. From the second ``clk`` edge after ``presetn`` falls to the second after it rises it copies no new access, so an access that it had not copied by then is not carried out. Traffic is not affected.
    * - both together
-     - Both of the above. With the register file idle after ``rst_n``, the APB slave can start as soon as its own reset ends.
+     - Both of the above, either one first, each falling at least one ``clk`` cycle before the other rises. The register file sees ``presetn`` low before the APB slave clears its request and until the cleared request has crossed, so no access that a master did not make is carried out, and every register reads its reset value afterwards. With the register file idle after ``rst_n``, the APB slave can start as soon as its own reset ends.
 
 Every other flip-flop takes its reset synchronously from its domain's
 synchronizer, because the kit's scan flip-flops have no asynchronous
@@ -293,7 +304,13 @@ stage of its synchronizer (2 cycles) and must then be seen at one more
 edge by every flip-flop and clock-gate latch (1 cycle), and the
 synchronizers of the handshake need two more cycles to settle on true
 values, which gives the minimum of 4 cycles of the domain's own clock.
-The synchronizer flip-flops themselves are not reset.
+The synchronizer flip-flops themselves are not reset. The 4 cycles of
+``pclk`` also cover the register file's view of ``presetn``. The APB slave
+clears its request at the third ``pclk`` edge after the fall, and the
+request synchronizer passes that on within two ``clk`` edges. ``presetn``
+rises no earlier than the fourth ``pclk`` edge, and the register file sees
+the release only two ``clk`` edges after that, so the request is already
+low when it takes requests again.
 
 Clocks, clock gating and test
 -----------------------------
@@ -540,7 +557,7 @@ Timing budgets
    * - tag macro output to context macro enable
      - 1000 − 240 (218 ps derated by 10%) − 55 (setup derated) − 30 − 20 (skew) = 655 ps, about 620 ps of nominal logic and wire after the 5% late derate
    * - crossings and asynchronous resets
-     - 1 ns maximum delay, no hold check
+     - 1 ns maximum delay into each synchronizer (``presetn`` into both of its own, on ``pclk`` and on ``clk``), no hold check
    * - APB ports
      - 10 ns − 4 ns outside
 
