@@ -15,7 +15,7 @@ CI_MUTANT_THREADS ?= 6
 CI_STEPS := design-json-check design-json-bad floorplan signoff-bench $(if $(filter 1,$(CI_MUTANTS)),signoff-mutants) place \
 	check-placed check-placed-bad check-floorplan check-floorplan-bad equiv equiv-bad equiv-x-bad signoff-early \
 	$(addprefix fast-,floorplan signoff-bench place check-placed check-floorplan equiv signoff-early) \
-	ecn-signoff-bench ecn-released-bench ecn-bench-bad \
+	ecn-signoff-bench ecn-released-bench ecn-bench-bad bench-repair-bad \
 	$(addprefix compact-,floorplan place check-placed check-floorplan equiv signoff-early)
 
 # Every step gets the same thread counts, so that the flow's input stamps match from step to step
@@ -105,6 +105,12 @@ signoff-early: $(RESULTS)/3_place.odb
 
 signoff-mutants: $(RESULTS)/2_floorplan.odb
 	$(call signoff_run,--only mutants,ci-mutants,$(CI_MUTANT_THREADS))
+
+# Run the register file repair's bad cases, each of which must fail its run
+.PHONY: bench-repair-bad
+bench-repair-bad:
+	$(MAKE) --no-print-directory bench-bad BENCH_BAD_LIST=$(XLAT_ROOT)/tests/cases/bench_repair_cases.txt \
+		SIM_BUILD=$(XLAT_ROOT)/build/tb_repair
 
 # Check the ECN ECO's lock, design and patched bench, and the released bench on the patched RTL
 .PHONY: ecn-signoff-bench ecn-released-bench
