@@ -471,6 +471,32 @@ plan, integration notes and run records, before any script was written.
      - Every ingress pin stays on M4, 0.13 um apart below the tag column.
      - ``make check-pins-compact`` against release 1.4's abstract: 717 pins with the same directions, uses and layers (M4 614, M5 103) and the same order on every edge; its bad cases (``check-pins-compact-bad``) are each caught (r24)
 
+Register crossing and counter snapshot
+--------------------------------------
+
+These cases concern the register file and its APB crossing, which every
+configuration shares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A1
+     - Both resets falling together and held at their minimum lengths (4 ns and 40 ns), from a start state in which the APB slave's request flop held a write to ``CTRL``. The ``clk`` side left its reset at about 6 ns, while the APB slave cleared its request only at the third ``pclk`` edge after ``presetn`` fell, 20 to 30 ns. The register file took the stale request in its idle state and wrote 1 to ``CTRL``, so after both resets every packet left as an exception with reason 1. Staging words, counter halves and table operations could be written the same way.
+     - high
+     - The register file has its own synchronizer of ``presetn`` on ``clk``. While it shows ``presetn`` low, the register file copies no new access and ``rst_n`` does not keep the acknowledge of a finished access. ``presetn`` is bounded into it like the ``pclk`` one, and the minimum reset lengths and the APB timing are unchanged.
+     - ``reset_both`` starts a write to ``CTRL``, ``COUNTER1_LO``, ``STAGE_CONTEXT3`` and ``TABLE_CMD`` and lets both resets fall 0.1 to 2.1 ns after its request, then reads every register and sends translated traffic; bad case ``bench_phantom_access`` (``make bench-repair-bad``); the four-state reset check makes APB accesses after both resets (r25)
+   * - A2
+     - The ``_HI`` snapshot had no reset, so a ``_HI`` read before any ``_LO`` read returned its power-up value, or after ``rst_n`` the high word of the last ``_LO`` read before the reset, instead of 0.
+     - low
+     - The snapshot's clock gate opens in reset and ``rst_n`` clears it. ``presetn`` alone leaves it.
+     - ``registers`` and ``reset_both`` read every ``_HI`` before any ``_LO`` read after power-up and after both resets, ``reset_clk`` after ``rst_n`` of 4 to 13 cycles, and ``reset_apb`` requires ``presetn`` alone to keep it; bad case ``bench_snapshot_no_reset`` (r25)
+
 Mutant draws after release 1.4
 ------------------------------
 

@@ -523,7 +523,7 @@ the other.
      - The APB slave returns to idle with ``apb_pready`` low. The ``clk`` side finishes an access that it has copied, and copies no new one from the second ``clk`` edge after ``presetn`` falls to the second after it rises. Traffic is not affected.
    * - both
      -
-     - Both of the above, either one first, each falling at least one cycle of ``clk`` before the other rises, as at power-up. No access that a master did not make is carried out, and every register reads its reset value afterwards. With the register file idle after ``rst_n``, an APB access can start as soon as ``presetn`` ends.
+     - Both of the above, either one first, each falling at least one cycle of ``clk`` before the other rises, as at power-up. No access that a master did not make is carried out, an access that the resets cut is not carried out again, and every register reads its reset value afterwards. With the register file idle after ``rst_n``, an APB access can start as soon as ``presetn`` ends.
 
 ``rst_n`` drops every packet inside the block, including one partly
 received or partly sent, and the block takes the next accepted beat as the

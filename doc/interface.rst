@@ -48,8 +48,9 @@ out, and neither is one that the APB slave starts in the first two cycles
 of ``pclk`` after the fall. Both resets are asserted together when each falls at
 least one cycle of ``clk`` before the other rises, either one first. At
 power-up you must assert them together. Together, and each at its minimum
-length or longer, they carry out no access that a master did not make, and
-every register reads its reset value afterwards.
+length or longer, they carry out no access that a master did not make,
+an access that they cut is not carried out again, and every register reads
+its reset value afterwards.
 
 After ``rst_n`` is released the block writes every tag entry invalid, which
 takes 256 cycles, and ``s_axis_tready`` stays low until that is done. The

@@ -294,7 +294,7 @@ Resets
    * - ``presetn`` alone
      - The APB slave returns to idle with ``apb_pready`` low. The ``clk`` side finishes any access that it has copied, and raises and drops its acknowledge by itself. From the second ``clk`` edge after ``presetn`` falls to the second after it rises it copies no new access, so an access that it had not copied by then is not carried out. Traffic is not affected.
    * - both together
-     - Both of the above, either one first, each falling at least one ``clk`` cycle before the other rises. The register file sees ``presetn`` low before the APB slave clears its request and until the cleared request has crossed, so no access that a master did not make is carried out, and every register reads its reset value afterwards. With the register file idle after ``rst_n``, the APB slave can start as soon as its own reset ends.
+     - Both of the above, either one first, each falling at least one ``clk`` cycle before the other rises. The register file sees ``presetn`` low before the APB slave clears its request and until the cleared request has crossed, so no access that a master did not make is carried out, an access that the resets cut is not copied again, and every register reads its reset value afterwards. With the register file idle after ``rst_n``, the APB slave can start as soon as its own reset ends.
 
 Every other flip-flop takes its reset synchronously from its domain's
 synchronizer, because the kit's scan flip-flops have no asynchronous
