@@ -27,19 +27,18 @@ layers = ["V7", "M8", "V8", "M9"]
 except = [
     "u_lookup.context_stage_q[88]$_DFF_P_", "u_lookup.result_context_q[88]$_DFF_P_",
     "u_parser.checked_q[159]$_DFF_P_", "u_parser.newest_q[111]$_DFF_P_", "u_parser.oldest_q[111]$_DFF_P_",
-    "u_parser.window_beat0[24]$_DFF_P_", "u_parser.window_beat0[25]$_DFF_P_",
-    "u_parser.window_beat0[28]$_DFF_P_", "u_parser.window_beat0[29]$_DFF_P_",
-    "_45348_", "_45378_", "_45381_", "_45382_", "_45383_", "_45384_", "_45385_", "_45387_", "_45417_",
-    "_45419_", "_45420_", "_45421_", "_45422_", "_45423_", "_45424_", "_45425_", "_45451_", "_45470_",
-    "_45471_", "_45472_", "_45513_", "_45514_", "_45515_", "_45556_", "_45557_", "_45602_", "_47061_",
-    "_47062_", "_47066_", "_47069_", "_50003_", "_50004_", "_50005_", "_50006_", "_50007_", "_50008_",
-    "_50009_", "_50010_", "_50011_", "_50012_", "_51022_", "_51023_", "_51024_", "_51025_", "_51026_",
-    "_51027_", "_51029_", "_51032_", "_51036_", "_51041_", "_51043_", "_61803_", "_61995_", "_61996_",
-    "rebuffer2750", "rebuffer3141", "u_lookup.context_ways[0].u_context_ram.u_ram_181",
+    "u_parser.window_beat0[24]$_DFF_P_", "u_parser.window_beat0[25]$_DFF_P_", "u_parser.window_beat0[28]$_DFF_P_",
+    "u_parser.window_beat0[29]$_DFF_P_", "_45951_", "_45963_", "_46352_", "_46362_", "_46363_", "_46364_", "_46365_",
+    "_46366_", "_46367_", "_46381_", "_46435_", "_46436_", "_46437_", "_46438_", "_46441_", "_46442_", "_46443_",
+    "_46444_", "_46445_", "_46486_", "_46487_", "_46571_", "_46572_", "_48048_", "_48049_", "_48053_", "_48055_",
+    "_50087_", "_50088_", "_50089_", "_50090_", "_50091_", "_50092_", "_50093_", "_50094_", "_50095_", "_50096_",
+    "_50888_", "_50889_", "_50890_", "_50891_", "_50892_", "_50893_", "_50895_", "_50898_", "_50902_", "_50905_",
+    "_50908_", "_62040_", "_62278_", "_62279_", "_62299_", "_62300_", "_62301_", "_62302_", "_62308_", "_62310_",
+    "rebuffer2965", "rebuffer4502", "u_lookup.context_ways[0].u_context_ram.u_ram_181",
     "u_lookup.context_ways[1].u_context_ram.u_ram_221", "u_lookup.context_ways[2].u_context_ram.u_ram_261",
     "u_lookup.context_ways[3].u_context_ram.u_ram_301"
 ]
-reason = "ECN at decapsulation and encapsulation is added as a functional ECO of the monitor layout: new cells go into free sites beside their cones, the new flops join the clock leaves and chains of their neighbours, and only signal layers M1 to M7 are rerouted; the nine new flops join the clock tree as sinks, and the 60 gates, repair buffers and tie cells of the old cones that drive nothing any more are removed, as eco/ecn_eco.tcl lists them"
+reason = "ECN at decapsulation and encapsulation is added as a functional ECO of the monitor layout: new cells go into free sites beside their cones, the new flops join the clock leaves and chains of their neighbours, and only signal layers M1 to M7 are rerouted; the nine new flops join the clock tree as sinks, and the 63 gates, repair buffers and tie cells of the old cones that drive nothing any more are removed, as eco/ecn_eco.tcl lists them"
 
 # Goals of the change
 [[goal]]
