@@ -57,6 +57,13 @@ export XLAT_SYNC_PATTERN = *sync*
 export PRE_CTS_TCL = $(XLAT_FLOW)/cts.tcl
 export POST_CTS_TCL = $(XLAT_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Bound the tree's wires and sharpen the clock gates' edges
+# Every clock pin is held to 60 ps at every corner. Unbounded, the tree builder once drove 14 far loads from its
+# root, with clock gates among them at 110 ps; buffers at most 60 um apart and gates sharpened to 50 ps on the
+# placement's estimate leave every gate under 47 ps there.
+export CTS_BUF_DISTANCE = 60
+export XLAT_CLOCK_PIN_SLEW = 50
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0

@@ -33,9 +33,6 @@ export XLAT_SCAN_CHAINS = $(XLAT_COMPACT_BUILD)/scan_chains.txt
 export XLAT_SCAN_CHAINS_CTS = $(XLAT_COMPACT_BUILD)/scan_chains_cts.txt
 
 # Clock tree
-# The first sign-off of the derivative read three clock gates' clock pins at up to 95.3 ps at SS (the project's
-# clock check holds every clock pin to 60 ps), so the clock gates' edges are sharpened as in the 1.2 GHz grade.
-export XLAT_CLOCK_PIN_SLEW = 50
 # Clock leaves span at most 20 um. The tree builder had filled leaves of up to 20 flops across the first FIFO
 # pair, and one register clock pin behind a 185 um leaf wire read 104.6 ps at TT in the first sign-off (run r24).
 export CTS_CLUSTER_DIAMETER = 20

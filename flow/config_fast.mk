@@ -33,11 +33,6 @@ export XLAT_TEMPLATE_CHANNELS = apart
 export XLAT_FIFO_STRAPS = 1
 export POST_PDN_TCL = $(XLAT_FLOW)/monitor_opening.tcl
 
-# Clock tree
-# The grade holds every clock pin to 60 ps at every corner, and its clock gates are sharpened to 50 ps on the
-# placement's estimate.
-export XLAT_CLOCK_PIN_SLEW = 50
-
 # Repair on the routed layout
 # At 6 ps the grade's ECO left hold at FF 5.6 ps at sign-off, on a scan input of the APB slave, against
 # release 1.2's 6.5 ps. Ends under 7.5 ps are padded.

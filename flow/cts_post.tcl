@@ -217,10 +217,11 @@ foreach entry $macro_clock_nets {
 report_worst_slack -max
 report_worst_slack -min
 
-# Sharpen the clock gates' edges in the 1.2 GHz grade
-# The grade holds every clock pin to 60 ps at every corner, and after routing five clock gates read up to 66 ps
-# at SS. A clock gate on a clock port's net gets a buffer of its own, a tree buffer that gives a clock gate an
-# edge slower than XLAT_CLOCK_PIN_SLEW goes one size up, and so does a clock gate whose own output is slower.
+# Sharpen the clock gates' edges
+# Every clock pin is held to 60 ps at every corner, and after routing a clock gate reads more than the
+# placement's estimate. A clock gate on a clock port's net gets a buffer of its own, a tree buffer that gives a
+# clock gate an edge slower than XLAT_CLOCK_PIN_SLEW goes one size up, and so does a clock gate whose own output
+# is slower.
 if {[info exists ::env(XLAT_CLOCK_PIN_SLEW)]} {
     set gate_slew $::env(XLAT_CLOCK_PIN_SLEW)
     foreach port_name {clk pclk} {
