@@ -100,6 +100,11 @@ $(ECN_RESULTS)/6_2_ecn_route.odb: $(STAMPS)/ecn_layout.sha | $(MONITOR_RESULTS)/
 
 ecn: $(ECN_RESULTS)/6_2_ecn_route.odb
 
+# Write the frozen table's exceptions from the ECO's cell list
+.PHONY: ecn-frozen-list
+ecn-frozen-list: $(ECN_RESULTS)/6_2_ecn_route.odb
+	python3 $(XLAT_ROOT)/eco/ecn_frozen_list.py --cells $(ECN_REPORTS)/ecn_cells.txt --config $(XLAT_ROOT)/$(ECN_SIGNOFF_CONFIG)
+
 # Repair the changed paths from the sign-off command's parasitics of the routed patch, then write the GDS
 ECN_ROUTE_SIGNOFF := build/signoff/ecn_route
 $(eval $(call input_stamp,ecn_repair,$(STAMPS)/ecn_layout.sha,$(XLAT_ROOT)/eco/ecn_repair.tcl $(XLAT_ROOT)/eco/ecn_fill.tcl \

@@ -20,6 +20,8 @@ gds = "build/flow/results/asap7/xlat/ecn/6_final.gds"
 # The start is the monitor layout's final DEF. Its cells stay where they are, with their pins, ports, clock tree and
 # outline; the new flops join the tree as sinks and the dead gates of the changed cones go. The layers listed are
 # those held, the grid's top above the signal layers.
+# The exceptions follow the monitor layout's synthesis, and make ecn-frozen-list writes them from the ECO's cell
+# list (eco/ecn_frozen_list.py).
 [frozen]
 start = "build/flow/results/asap7/xlat/monitor/6_final.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
@@ -34,11 +36,11 @@ except = [
     "_50087_", "_50088_", "_50089_", "_50090_", "_50091_", "_50092_", "_50093_", "_50094_", "_50095_", "_50096_",
     "_50888_", "_50889_", "_50890_", "_50891_", "_50892_", "_50893_", "_50895_", "_50898_", "_50902_", "_50905_",
     "_50908_", "_62040_", "_62278_", "_62279_", "_62299_", "_62300_", "_62301_", "_62302_", "_62308_", "_62310_",
-    "rebuffer2965", "rebuffer4502", "u_lookup.context_ways[0].u_context_ram.u_ram_181",
+    "rebuffer2965", "rebuffer4601", "rebuffer4602", "u_lookup.context_ways[0].u_context_ram.u_ram_181",
     "u_lookup.context_ways[1].u_context_ram.u_ram_221", "u_lookup.context_ways[2].u_context_ram.u_ram_261",
     "u_lookup.context_ways[3].u_context_ram.u_ram_301"
 ]
-reason = "ECN at decapsulation and encapsulation is added as a functional ECO of the monitor layout: new cells go into free sites beside their cones, the new flops join the clock leaves and chains of their neighbours, and only signal layers M1 to M7 are rerouted; the nine new flops join the clock tree as sinks, and the 63 gates, repair buffers and tie cells of the old cones that drive nothing any more are removed, as eco/ecn_eco.tcl lists them"
+reason = "ECN at decapsulation and encapsulation is added as a functional ECO of the monitor layout: new cells go into free sites beside their cones, the new flops join the clock leaves and chains of their neighbours, and only signal layers M1 to M7 are rerouted; the nine new flops join the clock tree as sinks, and the 64 gates, repair buffers and tie cells of the old cones that drive nothing any more are removed, as eco/ecn_eco.tcl lists them"
 
 # Goals of the change
 [[goal]]
