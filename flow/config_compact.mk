@@ -33,6 +33,10 @@ export XLAT_SCAN_CHAINS = $(XLAT_COMPACT_BUILD)/scan_chains.txt
 export XLAT_SCAN_CHAINS_CTS = $(XLAT_COMPACT_BUILD)/scan_chains_cts.txt
 
 # Clock tree
+# The tree's wires stay unbounded here. At 60 um the leaf net of a clock gate south-east of the first FIFO pair
+# was routed round the pair (236 um of wire against about 55 um apart) and its gate read 177.9 ps at SS, and
+# eight macro clocks left their bands (run r26).
+export CTS_BUF_DISTANCE =
 # Clock leaves span at most 20 um. The tree builder had filled leaves of up to 20 flops across the first FIFO
 # pair, and one register clock pin behind a 185 um leaf wire read 104.6 ps at TT in the first sign-off (run r24).
 export CTS_CLUSTER_DIAMETER = 20

@@ -34,9 +34,10 @@ export XLAT_FIFO_STRAPS = 1
 export POST_PDN_TCL = $(XLAT_FLOW)/monitor_opening.tcl
 
 # Repair on the routed layout
-# At 6 ps the grade's ECO left hold at FF 5.6 ps at sign-off, on a scan input of the APB slave, against
-# release 1.2's 6.5 ps. Ends under 7.5 ps are padded.
-export XLAT_ECO_HOLD_MARGIN = 7.5
+# Sign-off reads hold at FF up to 1.7 ps under the ECO's own reading once the padded ends are routed: a 6 ps
+# margin left 5.6 ps on a scan input of the APB slave, and 7.5 ps left 6.0 ps on an ingress data input, against
+# release 1.2's 6.5 ps. Ends under 9 ps are padded.
+export XLAT_ECO_HOLD_MARGIN = 9
 
 # Detailed routing
 # The grt stage's second global route, in OpenROAD, writes the guides that detailed routing follows.
