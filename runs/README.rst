@@ -273,9 +273,40 @@ router's markers after detailed routing.
      - 7,362
      - 41,948
      - r24_compact_first_signoff.rst
+   * - r25
+     - register file repair, all five layouts rebuilt by make signoff with ``--record``: SIGNOFF PASS for xlat, xlat_fast, xlat_ecn and xlat_compact; the project's clock check failed on three (clock gates up to 107.6 ps, macro clocks out of their bands), and the run was stopped; figures of the 1.0 GHz layout
+     - +46.3
+     - 0
+     - +7.4
+     - 71
+     - 0
+     - 7,233
+     - 41,144
+     - r25_register_repair.rst
+   * - r26
+     - tree wires bounded at 60 um and gates sharpened, make signoff with ``--record``: SIGNOFF PASS for xlat, xlat_monitor, xlat_fast and xlat_compact, xlat_ecn failed its frozen check; 68 of 70 own steps; figures of the 1.0 GHz layout
+     - +78.0
+     - 0
+     - +7.9
+     - 92
+     - 0
+     - 7,270
+     - 41,711
+     - r26_bounded_tree.rst
+   * - r27
+     - closing run, make signoff with ``--record`` from a clean clone of 660997d: SIGNOFF PASS for all five configurations, 69 of 70 own steps, the one failure the derivative's clock check in signoff/pending; figures of the 1.0 GHz layout
+     - +78.0
+     - 0
+     - +7.9
+     - 92
+     - 0
+     - 7,270
+     - 41,711
+     - r27_closing_run.rst
 
 ``signoff.csv`` is generated: the sign-off command writes it in a run with
 ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), here run r11 for
 ``xlat``, run r13 for ``xlat_monitor``, run r16 for ``xlat_fast`` and run
-r20 for ``xlat_ecn`` and run r24 for ``xlat_compact``, and later runs are held to its figures. Run r14 renewed the bench figures of both with the new testbench,
+r20 for ``xlat_ecn`` and run r24 for ``xlat_compact``, and later runs are held to its figures. Run r27
+wrote every row again, for the layouts built from the repaired register file. Run r14 renewed the bench figures of both with the new testbench,
 and they came out unchanged, as did run r22's for all four.
