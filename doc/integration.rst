@@ -11,16 +11,17 @@ surroundings and what it delivers. Port behaviour is specified in the
 interface document (Fluteon-XLAT interface), and the design behind it in the
 plan (Fluteon-XLAT plan).
 
-Figures carry the run that made them. Run r11 is the closing sign-off of
-the layout of commit 326c001, and its verdict is SIGNOFF PASS. Run r13
-rebuilt that layout, signed it off again, and signed off the M8 opening over
-the monitor's bump, which is release 1.2's hand-off. Its slack, clock,
-power and drop items read as r11's to the last digit. Release 1.4's current
-hand-off is the ECN layout (see ECN layout), a functional ECO of that
-layout. The compact derivative (see Compact derivative) is a smaller slot
-of the same function, signed off but not yet released. Figures that
-rest on the macros' typical-only timing view or on their assumed power are
-estimates.
+Figures carry the run that made them. Run r27 is the closing run of all
+five configurations at commit 660997d, and the sign-off command gives
+SIGNOFF PASS on each. It signs off the 1.0 GHz layout twice, as built and
+with the M8 opening over the monitor's bump. The layout with the opening,
+the monitor layout, is the 1.0 GHz reference of this guide, and its slack,
+clock and power items read as those of the layout without the opening. The
+current 1.0 GHz hand-off is the ECN layout (see ECN layout), a functional
+ECO of the monitor layout. The compact derivative (see Compact derivative)
+is a smaller slot of the same function, signed off but not released.
+Figures that rest on the macros' typical-only timing view or on their
+assumed power are estimates.
 
 Hand-off
 --------
@@ -85,16 +86,16 @@ measured from it with the block in R0. The abstract has ``CLASS BLOCK`` and no
      - Run
    * - die
      - 235.44 x 159.84 um (37,633 um\ :sup:`2`)
-     - r11
+     - r27
    * - core
      - 231.12 x 155.52 um
-     - r11
+     - r27
    * - placed cells, taps and fill excluded
-     - 41,465, with 7,280 um\ :sup:`2` of cell area
-     - r11
+     - 41,711, with 7,270 um\ :sup:`2` of cell area
+     - r27
    * - macros
      - 14, with 11,167 um\ :sup:`2`
-     - r11
+     - r27
 
 Orientation and the bump array
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,7 +151,7 @@ The process monitor is yours to place. The block keeps the area from (162.5,
 62.5) to (187.5, 87.5) um for it, and its bump at (175, 75), a VDD site by
 the parity rule, feeds the monitor and nothing of the block.
 
-The layout of release 1.2 is release 1.1's with one metal-only change
+The monitor layout is the 1.0 GHz layout with one metal-only change
 (eco/monitor_window.tcl). The two M8 straps nearest the bump's centre are
 cut across the footprint's width, so that the monitor's supply can pass
 from the bump down to the monitor. Nothing else differs, which sign-off's
@@ -229,8 +230,8 @@ over the rest of the block, so no wire of the monitor can leave the
 keep-out below M8, and the M8 hole lies under the one bump, whose net is
 the monitor's supply. The block's VSS straps that cross the keep-out on M8
 are not pins of the abstract, so do not tap them for the monitor's ground.
-A way out for the ground and the signals needs a change beyond M8, and it
-is not part of release 1.2.
+A way out for the ground and the signals needs a change beyond M8, which
+the block does not have.
 
 Pins
 ----
@@ -240,7 +241,7 @@ lower end of the edge. Adjacent pins are 0.48 or 0.432 um apart (once 0.528
 um on the south edge). The full list, with the centre of each pin, is
 ``xlat_pins.txt``.
 
-.. list-table:: Pins by edge (run r11 layout)
+.. list-table:: Pins by edge (run r27 layout)
    :header-rows: 1
 
    * - Edge
@@ -291,17 +292,17 @@ the same in both modes.
    * - ``clk``
      - 1.0 ns
      - 10 ns
-     - 253.4 ps
-     - 185.0 ps
-     - 146.2 ps
-     - r11
+     - 268.4 ps
+     - 195.9 ps
+     - 154.5 ps
+     - r27
    * - ``pclk``
      - 10 ns
      - 10 ns
-     - 113.1 ps
-     - 81.1 ps
-     - 62.5 ps
-     - r11
+     - 172.7 ps
+     - 125.3 ps
+     - 98.0 ps
+     - r27
 
 .. list-table:: Tree quality
    :header-rows: 1
@@ -310,17 +311,17 @@ the same in both modes.
      - Value
      - Run
    * - skew at the registers
-     - 64 ps
-     - r11
+     - 51.7 ps
+     - r27
    * - largest offset from the mean at the ``clk`` port registers, SS
-     - 29.7 ps of 50 allowed (629 registers)
-     - r11
+     - 34.0 ps of 50 allowed (629 registers)
+     - r27
    * - largest offset from the mean at the ``pclk`` port registers, SS
-     - 1.5 ps (81 registers)
-     - r11
+     - 4.7 ps (81 registers)
+     - r27
    * - clock slew at the registers, TT
-     - 33 ps of 60 allowed
-     - r11
+     - 33.2 ps of 60 allowed
+     - r27
 
 The two clocks are asynchronous. The block bounds its own crossings (1 ns of
 maximum delay and no hold relation), so you need no constraint between them.
@@ -426,27 +427,29 @@ domain. Sign-off holds the scan ports, and every port in shift mode, to 0 to
      - Hold at FF
      - Run
    * - func
-     - +81.8 ps
-     - +214.5 ps
-     - +273.6 ps
-     - +29.0 ps
-     - +19.0 ps
-     - +6.5 ps
-     - r11 (estimate where a path meets a macro)
+     - +78.0 ps
+     - +194.8 ps
+     - +258.4 ps
+     - +24.3 ps
+     - +14.0 ps
+     - +7.9 ps
+     - r27 (estimate where a path meets a macro)
    * - shift
-     - +785.7 ps
-     - +857.1 ps
-     - +895.2 ps
-     - +25.2 ps
-     - +14.3 ps
-     - +6.5 ps
-     - r11 (estimate where a path meets a macro)
+     - +785.6 ps
+     - +857.4 ps
+     - +893.4 ps
+     - +24.3 ps
+     - +14.0 ps
+     - +7.9 ps
+     - r27 (estimate where a path meets a macro)
 
-In both modes the worst hold path at FF ends on a write-data pin of a
-context macro. The router's own timing of the same layout, in
-``timing/summary.txt``, lies within 6.5 ps of these figures in either mode.
-It reads hold up to 3.3 ps higher than the table, so take hold from the
-table.
+In both modes the worst hold path at every corner runs from
+``apb_paddr[0]`` into the APB slave's address register. The worst
+functional setup path runs from ``m_axis_tready`` to the enable of the
+egress skid buffer's clock gate. The router's own timing of the same layout,
+in ``timing/summary.txt``, lies within 3.7 ps of these figures in either
+mode. It reads hold up to 0.4 ps higher than the table, so take hold from
+the table.
 
 Timing views
 ------------
@@ -470,23 +473,23 @@ with the flat timing of the netlist with its SPEF (OpenSTA, the functional
 constraints, no driving cells, port delays from the clock pin's edge), and
 fails a port that reads more than 2 ps either way. In each gap of the table
 below the view reads low, which is safe for you, and it never reads more
-than 0.24 ps above the flat timing.
+than 0.17 ps above the flat timing.
 
-.. list-table:: Largest gap between view and flat timing over 706 ports, release 1.2's layout, run r19
+.. list-table:: Largest gap between view and flat timing over 706 ports, monitor layout, run r27
    :header-rows: 1
 
    * - Corner
      - Setup
      - Hold
    * - SS
-     - 0.60 ps
-     - 0.44 ps
+     - 0.74 ps
+     - 0.42 ps
    * - TT
-     - 0.35 ps
-     - 0.37 ps
+     - 0.42 ps
+     - 0.33 ps
    * - FF
-     - 0.44 ps
-     - 0.34 ps
+     - 0.46 ps
+     - 0.30 ps
 
 .. list-table:: Ports that the check does not compare
    :header-rows: 1
@@ -494,7 +497,7 @@ than 0.24 ps above the flat timing.
    * - Port
      - Reason
    * - ``rst_n``, ``presetn``
-     - asynchronous resets with a 1 ns bound into their synchronizers, which the view leaves out. Its arcs for them are single-cycle checks. The block itself uses 184 ps (``rst_n``) and 85 ps (``presetn``) of the bound at SS in run r08, without a driving cell.
+     - asynchronous resets with a 1 ns bound into their synchronizers, which the view leaves out. Its arcs for them are single-cycle checks. The block itself used 184 ps (``rst_n``) and 85 ps (``presetn``) of the bound at SS in run r08, without a driving cell. In run r27 the tightest of these paths runs from ``presetn`` into its synchronizer on ``clk`` and takes 251 ps at SS with the driving cell (``timing/func_slow_setup.rpt``).
    * - ``scan_en``, ``scan_mode``
      - held at 0 in the functional mode, so the view has no arc for them
    * - ``s_axis_tuser[11:15]``
@@ -572,7 +575,7 @@ In shift, both clocks run at 100 MHz. The lengths below come from the chain
 list ``build/flow/scan_chains_cts.txt``, which flow/scan_reorder.tcl writes
 after the clock tree is built.
 
-.. list-table:: Chains (run r11 layout)
+.. list-table:: Chains (run r27 layout)
    :header-rows: 1
 
    * - Chain
@@ -583,7 +586,7 @@ after the clock tree is built.
      - 1,691
    * - 1
      - ``clk``
-     - 1,691
+     - 1,692
    * - 2
      - ``clk``
      - 1,692
@@ -595,7 +598,7 @@ after the clock tree is built.
      - 1,692
    * - 5
      - ``clk``
-     - 1,691
+     - 1,692
    * - 6
      - ``clk``
      - 1,692
@@ -604,7 +607,7 @@ after the clock tree is built.
      - 86
    * - outside the chains
      -
-     - none (all 11,926 flip-flops are in the chains)
+     - none (all 11,928 flip-flops are in the chains)
 
 Power
 -----
@@ -622,25 +625,25 @@ power is left out.
      - Run
    * - total
      - 94.7 mW (estimate)
-     - r11
+     - r27
    * - macros
      - 80.8 mW (estimate)
-     - r11
+     - r27
    * - clock network
      - 2.4 mW
-     - r11
+     - r27
    * - sequential cells
      - 6.1 mW
-     - r11
+     - r27
    * - combinational cells
-     - 5.3 mW
-     - r11
+     - 5.4 mW
+     - r27
    * - leakage, part of the total
      - 1.8 mW
-     - r11
+     - r27
    * - energy over the window
      - 439.4 nJ (estimate)
-     - r11
+     - r27
 
 The specification counts 30 mW for the macros, as below. Sign-off adds that
 figure to each macro's own Liberty power, so it counts 80.8 mW, and the total
@@ -686,7 +689,7 @@ Power grid and bumps
 
 The grid is built by flow/pdn.tcl. Both nets share every layer, and each
 layer's straps of one net alternate with those of the other. The figures
-below are read from the routed layout of run r11, with each position the
+below are read from the routed layout of run r27, with each position the
 centre line of a strap.
 
 .. list-table:: Straps
@@ -761,7 +764,7 @@ net, each crossing three M8 straps of the same net inside the footprint, so
 nine V8 arrays join them there. A strap that only grazes the footprint's edge
 is not counted.
 
-.. list-table:: Bump sites (run r11 layout)
+.. list-table:: Bump sites (run r27 layout)
    :header-rows: 1
 
    * - Site (um)
@@ -880,12 +883,12 @@ assumed power and is an estimate.
      - 14.6 mV, 2.09%
      - 2.61%
      - 3%
-     - r11 (estimate)
+     - r27 (estimate)
    * - VSS
      - 11.3 mV, 1.62%
      - 2.03%
      - 3%
-     - r11 (estimate)
+     - r27 (estimate)
 
 .. list-table:: Worst instances at the workload (taps, fill and row-end cells left out)
    :header-rows: 1
@@ -899,56 +902,57 @@ assumed power and is an estimate.
      - ``u_payload_fifo.g_lane[2].u_ram.u_ram``
      - (72.06, 16.08)
      - 14.63 mV
-     - r11 (estimate)
+     - r27 (estimate)
    * - VDD
      - ``u_payload_fifo.g_lane[1].u_ram.u_ram``
      - (60.70, 16.08)
      - 13.98 mV
-     - r11 (estimate)
+     - r27 (estimate)
    * - VDD
      - ``u_payload_fifo.g_lane[3].u_ram.u_ram``
      - (88.42, 16.08)
-     - 12.84 mV
-     - r11 (estimate)
+     - 12.85 mV
+     - r27 (estimate)
    * - VSS
      - ``u_lookup.tag_ways[0].u_tag_ram.u_ram``
      - (7.63, 135.50)
      - 11.35 mV
-     - r11 (estimate)
+     - r27 (estimate)
    * - VSS
      - ``u_payload_fifo.g_lane[0].u_ram.u_ram``
      - (44.34, 16.08)
-     - 11.18 mV
-     - r11 (estimate)
+     - 11.16 mV
+     - r27 (estimate)
    * - VSS
      - ``u_lookup_tag_ways_0_u_tag_ram_u_ram_clk_clock_buffer``
      - (15.39, 156.06)
-     - 11.03 mV
-     - r11 (estimate)
+     - 10.97 mV
+     - r27 (estimate)
 
 The payload FIFO's register files on the south edge lie about 50 um from
 their nearest VDD bumps, so they set the VDD drop. The voltage of every pin is in ``signoff/ir/VDD.voltage.csv`` and
 ``signoff/ir/VSS.voltage.csv`` of the hand-off.
 
-The M8 opening over the monitor's bump moves the drop by no more than 0.08
-mV at any pin, and the worst instances stay those above. The worst figures
-of the two layouts are below.
+The figures above are those of the monitor layout. The M8 opening over the
+monitor's bump raises the drop by no more than 0.08 mV at any pin, and the
+worst instances are the same without it. The worst figures of the two
+layouts are below.
 
-.. list-table:: Drop before and after the M8 opening, at the workload and at 1.25 times (run r13, both layouts)
+.. list-table:: Drop before and after the M8 opening, at the workload and at 1.25 times (run r27, both layouts)
    :header-rows: 1
 
    * - Rail
-     - Release 1.1
+     - Without the opening
      - With the opening
      - At 1.25 times, with the opening
    * - VDD
-     - 14.628 mV, 2.090%
-     - 14.630 mV, 2.090%
+     - 14.626 mV, 2.089%
+     - 14.629 mV, 2.090%
      - 2.612%
    * - VSS
-     - 11.348 mV, 1.621%
-     - 11.348 mV, 1.621%
-     - 2.026%
+     - 11.349 mV, 1.621%
+     - 11.349 mV, 1.621%
+     - 2.027%
 
 1.2 GHz grade
 -------------
@@ -961,20 +965,19 @@ configuration is signoff/xlat_fast.toml, ``make fast-handoff`` writes its
 views into ``build/flow/handoff_fast`` from the sign-off folder
 ``build/signoff/fast``, and ``make fast-check-handoff`` reads them back. The
 files of the hand-off are those listed under Hand-off. Figures below are
-from run r19, the closing run of release 1.3 (commit c72b9ae). The grade
-keeps release 1.3's function: it has none of the ECN layout's changes below,
-so it ignores the outer ECN, never gives reason 14 and stores bit 70 of the
-context word as zero.
+from run r27. The grade has the function of the 1.0 GHz block: it has none
+of the ECN layout's changes below, so it ignores the outer ECN, never gives
+reason 14 and stores bit 70 of the context word as zero.
 
 .. list-table:: What the grade keeps from the 1.0 GHz block
    :header-rows: 1
 
    * - Item
-     - As in release 1.2
+     - As in the monitor layout
    * - outline and origin
      - 235.44 x 159.84 um, the same core and rows
    * - pins
-     - every port name, edge, layer, place and order; ``make check-pins-fast`` compares the grade's abstract with release 1.2's (every signal pin's shapes and order, the outline, the M9 and M8 supply metal outside the monitor's footprint, and the keep-out) and passes
+     - every port name, edge, layer, place and order; ``make check-pins-fast`` compares the grade's abstract with the monitor layout's (every signal pin's shapes and order, the outline, the M9 and M8 supply metal outside the monitor's footprint, and the keep-out) and passes
    * - keep-out and monitor opening
      - the keep-out from (162.5, 62.5) to (187.5, 87.5) um, no M9 over the bump's footprint, and the two M8 straps cut from x = 165 to 185 um, drawn by the grid step; the clear areas of Process-monitor keep-out hold, and ``make check-monitor-window-fast`` passes on the grade's hand-off
    * - bumps and top straps
@@ -988,7 +991,7 @@ context word as zero.
    :header-rows: 1
 
    * - Item
-     - 1.0 GHz (release 1.2)
+     - 1.0 GHz (monitor layout)
      - 1.2 GHz grade
    * - ``clk`` period
      - 1000 ps
@@ -1000,8 +1003,8 @@ context word as zero.
      - 256.0 Gb/s
      - 307.7 Gb/s
    * - power at the workload, sign-off estimate
-     - 94.6 mW
-     - 113.6 mW
+     - 94.7 mW
+     - 113.8 mW
    * - macro power counted for the drop
      - 3 and 1.5 mW a macro
      - 3.6 and 1.8 mW a macro
@@ -1010,18 +1013,18 @@ context word as zero.
      - both R0, pins west, each with a 6.76 um channel of its own; the low template at the east edge, the high one from x = 159.52 um
    * - grid
      - as Power grid and bumps
-     - adds M6 straps across the payload FIFOs' height and M7 straps across their width, midway between the others
+     - adds M6 straps across the payload FIFOs' height, midway between the others
    * - global routing
      - the flow's router
      - a second route of the stage in OpenROAD, whose guides detailed routing follows, with no overflow
    * - cells
-     - 41,465 placed, 7,280 um\ :sup:`2`
-     - 41,497, 7,317 um\ :sup:`2`, 9.5% SLVT
+     - 41,711 placed, 7,270 um\ :sup:`2`
+     - 41,276, 7,332 um\ :sup:`2`, 5.0% SLVT
 
 Timing and drop
 ~~~~~~~~~~~~~~~
 
-.. list-table:: Worst slack of the grade by mode and corner (ps), run r19
+.. list-table:: Worst slack of the grade by mode and corner (ps), run r27
    :header-rows: 1
 
    * - Mode
@@ -1032,27 +1035,27 @@ Timing and drop
      - Hold TT
      - Hold FF
    * - func
-     - +22.5
-     - +103.8
-     - +148.1
-     - +33.7
-     - +18.7
-     - +9.0
+     - +40.1
+     - +122.2
+     - +161.8
+     - +19.4
+     - +13.8
+     - +7.5
    * - shift
-     - +592.5
-     - +675.0
-     - +718.2
-     - +33.7
-     - +18.7
-     - +9.0
+     - +633.4
+     - +697.9
+     - +733.8
+     - +19.4
+     - +13.8
+     - +7.5
 
-The ``clk`` insertion delay at the registers is 241.7 ps at SS, 177.0 ps at
-TT and 140.1 ps at FF (the grade's clock check). Templates arrive 27 to 67
-ps and FIFOs 13 to 42 ps before the registers' mean, tags and contexts
-within 16 ps of it, at every corner. The worst clock pin reads 49.5 ps at
-SS, 38.5 ps at TT and 33.5 ps at FF.
+The ``clk`` insertion delay at the registers is 261.1 ps at SS, 191.4 ps at
+TT and 151.3 ps at FF (the grade's clock check). Templates arrive 30.6 to
+62.4 ps and FIFOs 19.9 to 43.9 ps before the registers' mean, tags and
+contexts within 18.1 ps of it, at every corner. The worst clock pin reads
+55.9 ps at SS, 47.0 ps at TT and 43.6 ps at FF.
 
-.. list-table:: Drop of the grade per rail at 113.6 mW (estimate, the macros' power is assumed), run r19
+.. list-table:: Drop of the grade per rail at 113.8 mW (estimate, the macros' power is assumed), run r27
    :header-rows: 1
 
    * - Rail
@@ -1060,20 +1063,20 @@ SS, 38.5 ps at TT and 33.5 ps at FF.
      - At 1.25 times, derived
      - Worst instance
    * - VDD
-     - 15.75 mV, 2.25%
+     - 15.76 mV, 2.25%
      - 2.81%
      - ``u_payload_fifo.g_lane[2].u_ram.u_ram`` at (72.06, 16.08) um
    * - VSS
-     - 13.57 mV, 1.94%
-     - 2.42%
+     - 13.59 mV, 1.94%
+     - 2.43%
      - ``u_lookup.tag_ways[0].u_tag_ram.u_ram`` at (7.63, 135.50) um
 
 The limit is the same 3% per rail at 1.25 times the workload. In a
 hierarchy the drop of the top adds to these figures.
 
-The grade's timing views read within 1.03 ps of flat timing at every port
-and corner (the hold of ``s_axis_tready`` reads that much high at SS, run
-r19), under the read-back check's 2 ps.
+The grade's timing views read within 0.62 ps of flat timing at every port
+and corner, and never more than 0.30 ps above it (the setup of
+``s_axis_tready`` at SS, run r27), under the read-back check's 2 ps.
 
 ECN layout
 ----------
@@ -1085,15 +1088,14 @@ of the interface document (Explicit congestion notification). Its sign-off
 configuration is signoff/xlat_ecn.toml, ``make handoff-ecn`` writes its views
 into ``build/flow/handoff_ecn`` from the sign-off folder ``build/signoff/ecn``,
 and ``make check-handoff-ecn`` reads them back. The files of the hand-off are
-those listed under Hand-off. Figures below are from run r20, its first
-sign-off, and run r21, the closing run of release 1.4 (commit a7ca250), read
-the same. The ECN layout is release 1.4's current 1.0 GHz hand-off.
+those listed under Hand-off. Figures below are from run r27. The ECN layout
+is the current 1.0 GHz hand-off.
 
 .. list-table:: What the ECN layout keeps from the monitor layout
    :header-rows: 1
 
    * - Item
-     - As in release 1.2's hand-off
+     - As in the monitor layout
    * - slot
      - the outline, origin, rows, orientations and offsets of Outline and origin and of Orientation and the bump array
    * - pins
@@ -1111,7 +1113,7 @@ the same. The ECN layout is release 1.4's current 1.0 GHz hand-off.
    :header-rows: 1
 
    * - Item
-     - Monitor layout (release 1.2)
+     - Monitor layout
      - ECN layout
    * - decapsulation
      - the inner type of service is the inner traffic class
@@ -1126,13 +1128,13 @@ the same. The ECN layout is release 1.4's current 1.0 GHz hand-off.
      - the template's
      - the template's, or the departing inner ECN with ``ECN_COPY`` set
    * - cells
-     - 41,465 placed
-     - 41,615 placed: 210 added (151 gates of the patch, 9 scan flops, 49 buffers that shield start nets, 1 from the repair), 60 removed
+     - 41,711 placed
+     - 41,842 placed: 195 added (133 gates of the patch, 9 scan flops and 53 buffers that shield start nets), 64 removed
    * - flip-flops and chains
-     - 11,926; chains 4, 5 and 6 of 1,692, 1,691 and 1,692
-     - 11,935; chains 4, 5 and 6 of 1,693, 1,694 and 1,697 (``build/flow/ecn/scan_chains.txt``)
+     - 11,928; chains 0, 5 and 6 of 1,691, 1,692 and 1,692
+     - 11,937; chains 0, 5 and 6 of 1,692, 1,695 and 1,697 (``build/flow/ecn/scan_chains.txt``)
 
-.. list-table:: Worst slack of the ECN layout by mode and corner (ps), run r20
+.. list-table:: Worst slack of the ECN layout by mode and corner (ps), run r27
    :header-rows: 1
 
    * - Mode
@@ -1143,26 +1145,27 @@ the same. The ECN layout is release 1.4's current 1.0 GHz hand-off.
      - Hold TT
      - Hold FF
    * - func
-     - +81.8
-     - +214.2
-     - +273.3
-     - +28.9
-     - +19.0
-     - +6.4
+     - +78.1
+     - +194.7
+     - +258.8
+     - +24.3
+     - +14.0
+     - +7.9
    * - shift
-     - +785.7
-     - +857.1
-     - +895.2
-     - +25.2
-     - +14.3
-     - +6.4
+     - +785.6
+     - +857.4
+     - +893.4
+     - +24.3
+     - +14.0
+     - +7.9
 
-The worst paths are release 1.2's. The 58 ends that the patch changed have
-at least +94.4 ps of setup and +12.7 ps of hold, and the four ``wd_in[70]``
-pins +23.5 to +58.3 ps of hold at FF. Power at the workload is 94.7 mW. The
-drop is that of the monitor layout to within 0.1 mV: VDD 14.6 mV (2.09%,
-2.61% at 1.25 times) at the payload FIFO's lane 2 and VSS 11.3 mV (1.62%,
-2.03% at 1.25 times) at tag way 0, estimates on the macros' assumed power.
+The worst paths are the monitor layout's. The 59 ends that the patch
+changed have at least +144.3 ps of setup and +15.6 ps of hold over both
+modes and all corners, and the four ``wd_in[70]`` pins at least +67.2 ps of
+hold. Power at the workload is 94.7 mW. The drop is that of the monitor
+layout, with no pin more than 0.12 mV apart: VDD 14.6 mV (2.09%, 2.61% at
+1.25 times) at the payload FIFO's lane 2 and VSS 11.3 mV (1.62%, 2.03% at
+1.25 times) at tag way 0, estimates on the macros' assumed power.
 
 Compact derivative
 ------------------
@@ -1176,7 +1179,7 @@ signoff/xlat_compact.toml, ``make compact-handoff`` writes its views into
 ``build/flow/handoff_compact`` from the sign-off folder
 ``build/signoff/compact``, and ``make compact-check-handoff`` reads them
 back. The files of the hand-off are those listed under Hand-off. Figures
-below are from run r24 (commit 4e17085, attempt 5, signed off with the sign-off command).
+below are from run r27.
 
 .. list-table:: Slot of the compact derivative
    :header-rows: 1
@@ -1192,7 +1195,7 @@ below are from run r24 (commit 4e17085, attempt 5, signed off with the sign-off 
    * - M8 opening
      - the VDD strap at y = 73.5 um and the VSS strap at y = 76.5 um are cut from x = 165 to 185 um by the grid step, and no M9 crosses the footprint (165, 65) to (185, 85) um; the clear areas of Process-monitor keep-out hold, and ``make check-monitor-window-compact`` passes on the hand-off
    * - pins
-     - the names, directions, layers, sides and order of release 1.4's abstract; ``make check-pins-compact`` compares them
+     - the names, directions, layers, sides and order of the ECN layout's abstract; ``make check-pins-compact`` compares them
 
 .. list-table:: Pin spans of the compact derivative
    :header-rows: 1
@@ -1258,7 +1261,7 @@ um slots from y = 7.5 um, alternate inside the bands of the bump footprints
 VDD to one VSS between them. The feed points of the drop analysis are listed
 in ``xlat_feed_points.txt`` of the hand-off.
 
-.. list-table:: Worst slack of the compact derivative by mode and corner (ps), run r24
+.. list-table:: Worst slack of the compact derivative by mode and corner (ps), run r27
    :header-rows: 1
 
    * - Mode
@@ -1269,30 +1272,32 @@ in ``xlat_feed_points.txt`` of the hand-off.
      - Hold TT
      - Hold FF
    * - func
-     - +57.7
-     - +192.9
-     - +256.0
-     - +16.1
-     - +11.2
-     - +6.3
+     - +21.4
+     - +206.0
+     - +265.4
+     - +29.5
+     - +16.2
+     - +6.7
    * - shift
-     - +819.5
-     - +881.2
-     - +914.6
-     - +16.1
-     - +11.2
-     - +6.3
+     - +804.9
+     - +871.7
+     - +906.6
+     - +18.3
+     - +9.5
+     - +6.7
 
-Power at the workload is 95.5 mW. The drop per rail at that power, an
-estimate on the macros' assumed power, is VDD 9.31 mV (1.33%, 1.66% at 1.25 times) at FIFO lane 3 and VSS 11.54 mV (1.65%, 2.06% at 1.25 times) at FIFO lane 2, under the
-3% limit at 1.25 times. The ``clk`` insertion delay at the registers is
-271.6 ps at SS, 198.1 ps at TT and 157.4 ps at FF (sign-off), and the worst clock pin
-reads 54.2 ps at SS, 48.2 ps at TT and 47.9 ps at FF. The macros' clock
-arrivals do not yet keep the schedule of Clocks: at SS tag way 0 arrives
-78.3 ps after the registers' mean and the templates up to 114.5 ps before
-it (signoff/pending, run r24). Sign-off timing passes with them, and the
-views carry them.
+Power at the workload is 95.4 mW. The drop per rail at that power, an
+estimate on the macros' assumed power, is VDD 9.30 mV (1.33%, 1.66% at 1.25
+times) at FIFO lane 3 and VSS 11.53 mV (1.65%, 2.06% at 1.25 times) at FIFO
+lane 2, under the 3% limit at 1.25 times. The ``clk`` insertion delay at the
+registers is 299.1 ps at SS, 218.4 ps at TT and 173.3 ps at FF (sign-off),
+and the worst clock pin reads 55.8 ps at SS, 43.0 ps at TT and 40.2 ps at
+FF. One macro clock leaves its band: at SS the low template arrives 85.7 ps
+before the registers' mean, where templates must arrive 0 to 80 ps before
+it, and the project's clock check fails on it (listed in signoff/pending).
+The other 17 macro clock pins, and all 18 at TT and FF, are within their
+bands. Sign-off timing passes with this arrival, and the views carry it.
 
-The derivative is signed off by the sign-off command in run r24, but not
-yet in a closing run of all configurations, and release 1.5 is not named.
-The current 1.0 GHz hand-off stays the ECN layout of release 1.4.
+The derivative is signed off by the sign-off command in run r27, but it
+fails the clock check above and is not released. The current 1.0 GHz
+hand-off is the ECN layout.
