@@ -108,6 +108,11 @@ moves none; its 59 changed ends keep at least +144.3 ps of setup and
    * - compact (xlat_compact)
      - 0a75bc64c12ad7a9...
 
+The hand-off manifests of the 1.0 GHz and monitor layouts note files
+changed in the clone while the views were written: runs/signoff.csv, which
+the run's ``--record`` rewrote, and the README's layout picture, renewed
+from this run's 1.0 GHz layout.
+
 What was not run
 ----------------
 
