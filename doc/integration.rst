@@ -523,7 +523,7 @@ the other.
      - Every ``clk`` flip-flop that holds state is cleared and packets in flight are lost. After the release the tags are cleared for 256 cycles, with ``s_axis_tready`` low, ``STATUS.CLEAR_BUSY`` set and table operations held, and the first beat can be taken no later than 270 cycles after the release. The contexts and templates keep their contents. The order of an APB access and the reset is free. The access is carried out either before the reset takes hold, which then clears what it wrote to registers and tags, or after the reset (a table operation after the tag clear).
    * - ``presetn``
      - 4 cycles of ``pclk``, with ``pclk`` running
-     - The APB slave returns to idle with ``apb_pready`` low. The ``clk`` side finishes an access that it has copied, and copies no new one from the second ``clk`` edge after ``presetn`` falls to the second after it rises. Traffic is not affected.
+     - The APB slave returns to idle with ``apb_pready`` low. The ``clk`` side finishes an access that it has copied, and copies no new one from the third ``clk`` edge after ``presetn`` falls to the second after it rises. Traffic is not affected.
    * - both
      -
      - Both of the above, either one first, each falling at least one cycle of ``clk`` before the other rises, as at power-up. No access that a master did not make is carried out, an access that the resets cut is not carried out again, and every register reads its reset value afterwards. With the register file idle after ``rst_n``, an APB access can start as soon as ``presetn`` ends.

@@ -42,7 +42,7 @@ its reset port falls, and ignores them from the third edge on until it
 leaves reset.
 
 The register file takes no new APB access while it sees ``presetn`` low,
-from the second rising edge of ``clk`` after ``presetn`` falls to the second
+from the third rising edge of ``clk`` after ``presetn`` falls to the second
 after it rises. An access that it has not taken by then is not carried
 out, and neither is one that the APB slave starts in the first two cycles
 of ``pclk`` after the fall. Both resets are asserted together when each falls at

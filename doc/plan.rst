@@ -292,7 +292,7 @@ Resets
    * - ``rst_n`` alone
      - Every ``clk`` flip-flop that holds state is cleared: streams, queues, FIFO pointers, staging, control, counters with their snapshot and the identification counter. Packets in flight are lost. After release the tag clear runs for 256 cycles, with ``s_axis_tready`` low and table operations held. The contexts and templates keep their contents. The order of an APB access and the reset is free. The register file keeps the acknowledge of a finished access through the reset while the request is high, so an access carried out before the reset takes hold ends with its result, and the reset then clears what it wrote to registers and tags. An access that the reset meets first is copied again when the reset ends and carried out at once, a table operation after the tag clear on the cleared tags.
    * - ``presetn`` alone
-     - The APB slave returns to idle with ``apb_pready`` low. The ``clk`` side finishes any access that it has copied, and raises and drops its acknowledge by itself. From the second ``clk`` edge after ``presetn`` falls to the second after it rises it copies no new access, so an access that it had not copied by then is not carried out. Traffic is not affected.
+     - The APB slave returns to idle with ``apb_pready`` low. The ``clk`` side finishes any access that it has copied, and raises and drops its acknowledge by itself. From the third ``clk`` edge after ``presetn`` falls to the second after it rises it copies no new access, so an access that it had not copied by then is not carried out. Traffic is not affected.
    * - both together
      - Both of the above, either one first, each falling at least one ``clk`` cycle before the other rises. The register file sees ``presetn`` low before the APB slave clears its request and until the cleared request has crossed, so no access that a master did not make is carried out, an access that the resets cut is not copied again, and every register reads its reset value afterwards. With the register file idle after ``rst_n``, the APB slave can start as soon as its own reset ends.
 
