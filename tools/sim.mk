@@ -5,7 +5,8 @@ SIM_BUILD ?= $(SIM_ROOT)/build/tb
 SIM_LOGS := $(SIM_BUILD)/logs
 SIM_THREADS ?= 2
 SIM_PERIOD_NS ?= 1.0
-BENCH_LIST := $(SIM_ROOT)/tb/bench.f
+BENCH_FILES ?= tb/bench.f
+BENCH_LIST := $(SIM_ROOT)/$(BENCH_FILES)
 BENCH_TOP := xlat_tb
 BENCH_RUNS ?= test=workload test=exceptions test=formats test=random,seed=1 test=random,seed=2 test=tables \
 	test=reset_clk test=reset_apb test=reset_both test=registers test=packet_limit
@@ -16,7 +17,7 @@ POPPY ?= poppy
 SIM_COMMA := ,
 
 BENCH_SOURCES = $(BENCH_LIST) $(wildcard $(SIM_ROOT)/rtl/*.sv $(SIM_ROOT)/rtl/files.f $(SIM_ROOT)/tb/*.sv \
-	$(SIM_ROOT)/tb/models/*.sv $(SIM_ROOT)/model/*.sv $(SIM_ROOT)/tests/cases/*.sv)
+	$(SIM_ROOT)/tb/models/*.sv $(SIM_ROOT)/model/*.sv $(SIM_ROOT)/tests/cases/*.sv $(SIM_ROOT)/tests/bench/*)
 BENCH_BINARY := $(SIM_BUILD)/verilator/V$(BENCH_TOP)
 
 # Run each run of a list, log it and judge it by its last line
@@ -99,7 +100,7 @@ bench-bad:
 		echo "bench-bad: $$name, run $$run"; \
 		if ! patch -s -d $$copy -p1 < $(SIM_ROOT)/tests/cases/$$name.patch; then \
 			echo "  FAIL: $$name.patch does not apply"; failed="$$failed $$name"; continue; fi; \
-		if ! (cd $$copy && $(POPPY) sim -f tb/bench.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS) \
+		if ! (cd $$copy && $(POPPY) sim -f $(BENCH_FILES) --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS) \
 			$$(echo +$$run | sed 's/$(SIM_COMMA)/ +/g') +period_ns=$(SIM_PERIOD_NS)) > $$copy/run.log 2>&1 && \
 			grep -q "BENCH FAIL" $$copy/run.log && grep -qF "$$message" $$copy/run.log; then \
 			echo "  fails as it must: $$(grep -m1 -F "$$message" $$copy/run.log | cut -c1-160)"; \
