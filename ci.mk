@@ -15,7 +15,7 @@ CI_MUTANT_THREADS ?= 6
 CI_STEPS := design-json-check design-json-bad floorplan signoff-bench $(if $(filter 1,$(CI_MUTANTS)),signoff-mutants) place \
 	check-placed check-placed-bad check-floorplan check-floorplan-bad equiv equiv-bad equiv-x-bad signoff-early \
 	$(addprefix fast-,floorplan signoff-bench place check-placed check-floorplan equiv signoff-early) \
-	ecn-signoff-bench ecn-released-bench ecn-bench-bad bench-repair-bad \
+	ecn-signoff-bench ecn-released-bench ecn-bench-bad bench-repair-bad extra-bench extra-bench-bad ecn-extra-bench \
 	$(addprefix compact-,floorplan place check-placed check-floorplan equiv signoff-early)
 
 # Every step gets the same thread counts, so that the flow's input stamps match from step to step
@@ -65,7 +65,7 @@ ci-steps: $(addprefix ci-step-,$(CI_STEPS))
 
 # Write the ECN sources once before the steps that read them
 # Each of these steps would otherwise write the patched copy, and two at once would clear it under each other.
-$(addprefix ci-step-,ecn-signoff-bench ecn-released-bench ecn-bench-bad compact-floorplan): ci-ecn-tree
+$(addprefix ci-step-,ecn-signoff-bench ecn-released-bench ecn-bench-bad ecn-extra-bench compact-floorplan): ci-ecn-tree
 .PHONY: ci-ecn-tree
 ci-ecn-tree:
 	@$(CI_STEP_MAKE) ecn-tree > $(CI_LOGS)/ecn-tree.log 2>&1 || { tail -n 20 $(CI_LOGS)/ecn-tree.log; exit 1; }
@@ -111,6 +111,20 @@ signoff-mutants: $(RESULTS)/2_floorplan.odb
 bench-repair-bad:
 	$(MAKE) --no-print-directory bench-bad BENCH_BAD_LIST=$(XLAT_ROOT)/tests/cases/bench_repair_cases.txt \
 		SIM_BUILD=$(XLAT_ROOT)/build/tb_repair
+
+# Run the added bench, which holds the runs that the locked bench has no room for, and its bad cases
+# Its top builds a class derived from the locked bench's and shares every check of the locked bench.
+EXTRA_BENCH = BENCH_FILES=tests/bench/extra.f BENCH_TOP=xlat_extra_tb BENCH_RUNS=test=record_queue
+.PHONY: extra-bench extra-bench-bad ecn-extra-bench
+extra-bench:
+	$(MAKE) --no-print-directory bench bench-poppy $(EXTRA_BENCH) SIM_BUILD=$(XLAT_ROOT)/build/tb_extra
+
+extra-bench-bad:
+	$(MAKE) --no-print-directory bench-bad $(EXTRA_BENCH) SIM_BUILD=$(XLAT_ROOT)/build/tb_extra \
+		BENCH_BAD_LIST=$(XLAT_ROOT)/tests/cases/extra_bench_bad_cases.txt
+
+ecn-extra-bench: $(ECN_TREE)/files.f
+	$(MAKE) --no-print-directory bench bench-poppy $(EXTRA_BENCH) SIM_ROOT=$(ECN_TREE) SIM_BUILD=$(XLAT_ROOT)/build/tb_ecn_extra
 
 # Check the ECN ECO's lock, design and patched bench, and the released bench on the patched RTL
 .PHONY: ecn-signoff-bench ecn-released-bench

@@ -193,7 +193,7 @@ SIGNOFF_OPTIONS ?=
 SIGNOFF_STEPS := eco signoff-run handoff check-handoff check-handoff-bad check-slvt check-drop check-floorplan-final \
 	scan-sim xcheck xcheck-netlist test-signoff-checks scan-sim-bad xcheck-bad xcheck-netlist-bad check-clock-tree \
 	check-clock-tree-bad monitor signoff-run-monitor check-drop-monitor check-floorplan-monitor compare-drop-monitor \
-	handoff-monitor check-handoff-monitor check-monitor-window check-monitor-window-bad
+	handoff-monitor check-handoff-monitor check-monitor-window check-monitor-window-bad extra-bench extra-bench-bad
 GRADE_STEPS := $(addprefix fast-,eco signoff-run handoff check-handoff check-slvt check-drop check-floorplan-final \
 	scan-sim xcheck-netlist check-clock-tree)
 COMPACT_STEPS := $(addprefix compact-,eco signoff-run handoff check-handoff check-slvt check-drop check-floorplan-final \

@@ -25,13 +25,13 @@ ECN_LIBS := $(foreach flavour,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/as
 # The locked tree stays as it is; the RTL, testbench, model and cases of the ECO live in a copy under build/.
 $(eval $(call input_stamp,ecn_tree,$(ECN_RTL_PATCH) $(ECN_BENCH_PATCH),$(RTL_SOURCES) $(FILELIST) \
 	$(wildcard $(XLAT_ROOT)/tb/*.sv $(XLAT_ROOT)/tb/bench.f $(XLAT_ROOT)/tb/models/*.sv $(XLAT_ROOT)/model/*.sv \
-	$(XLAT_ROOT)/tests/cases/*.sv $(XLAT_ROOT)/tests/cases/ecn_*.patch),ecn_tree))
+	$(XLAT_ROOT)/tests/cases/*.sv $(XLAT_ROOT)/tests/cases/ecn_*.patch $(XLAT_ROOT)/tests/bench/*),ecn_tree))
 
 $(ECN_TREE)/files.f: $(STAMPS)/ecn_tree.sha
 	rm -rf $(ECN_TREE)
 	mkdir -p $(ECN_TREE)/tests
 	cp -r $(XLAT_ROOT)/rtl $(XLAT_ROOT)/tb $(XLAT_ROOT)/model $(ECN_TREE)/
-	cp -r $(XLAT_ROOT)/tests/cases $(ECN_TREE)/tests/
+	cp -r $(XLAT_ROOT)/tests/cases $(XLAT_ROOT)/tests/bench $(ECN_TREE)/tests/
 	patch -s -d $(ECN_TREE) -p1 < $(ECN_RTL_PATCH)
 	patch -s -d $(ECN_TREE) -p1 < $(ECN_BENCH_PATCH)
 	sed 's|^rtl/|$(ECN_TREE)/rtl/|' $(ECN_TREE)/rtl/files.f > $@
@@ -225,7 +225,7 @@ equiv-ecn-run:
 
 ECN_STEPS := ecn-final signoff-run-ecn check-ends-ecn check-ends-ecn-bad equiv-ecn bench-released-ecn handoff-ecn check-handoff-ecn \
 	check-slvt-ecn check-drop-ecn check-floorplan-ecn compare-drop-ecn scan-sim-ecn xcheck-netlist-ecn \
-	check-clock-tree-ecn check-monitor-window-ecn check-pins-ecn
+	check-clock-tree-ecn check-monitor-window-ecn check-pins-ecn ecn-extra-bench
 
 # Run the ECN bench's bad cases on copies of the patched sources
 # Each patch of the list changes the patched RTL, and its run must fail with the listed message.

@@ -14,6 +14,31 @@ gds = "build/flow/results/asap7/xlat/compact/6_final.gds"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 
+# Added bench
+# The frozen bench has no room for more runs, so the run that fills the record queue stands in a bench of its
+# own, built on the frozen bench's class and checks. The coverage and mutant checks count it.
+[[extra_bench]]
+top = "xlat_extra_tb"
+files = [
+    "build/ecn/src/tb/models/xlat_model_faults_pkg.sv",
+    "build/ecn/src/tb/models/ICGx1_ASAP7_75t_L.sv",
+    "build/ecn/src/tb/models/fakeram7_256x34.sv",
+    "build/ecn/src/tb/models/fakeram_256x128.sv",
+    "build/ecn/src/tb/models/fakeram7_64x256.sv",
+    "build/ecn/src/tb/models/fakeregfile_64x64.sv",
+    "build/ecn/src/model/xlat_model.sv",
+    "build/ecn/src/tests/cases/xlat_cases.sv",
+    "build/ecn/src/tb/xlat_bench_if.sv",
+    "build/ecn/src/tb/xlat_tb_pkg.sv",
+    "build/ecn/src/tb/xlat_tb_tests.sv",
+    "build/ecn/src/tb/xlat_tb_ecn.sv",
+    "build/ecn/src/tb/xlat_tb.sv",
+    "build/ecn/src/tests/bench/xlat_extra_tests.sv",
+    "build/ecn/src/tests/bench/xlat_extra_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=record_queue"]
+
 # Modes
 [[mode]]
 name = "func"

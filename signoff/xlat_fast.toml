@@ -14,6 +14,30 @@ gds = "build/flow/results/asap7/xlat/fast/6_final.gds"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 
+# Added bench
+# The frozen bench has no room for more runs, so the run that fills the record queue stands in a bench of its
+# own, built on the frozen bench's class and checks. The coverage and mutant checks count it.
+[[extra_bench]]
+top = "xlat_extra_tb"
+files = [
+    "tb/models/xlat_model_faults_pkg.sv",
+    "tb/models/ICGx1_ASAP7_75t_L.sv",
+    "tb/models/fakeram7_256x34.sv",
+    "tb/models/fakeram_256x128.sv",
+    "tb/models/fakeram7_64x256.sv",
+    "tb/models/fakeregfile_64x64.sv",
+    "model/xlat_model.sv",
+    "tests/cases/xlat_cases.sv",
+    "tb/xlat_bench_if.sv",
+    "tb/xlat_tb_pkg.sv",
+    "tb/xlat_tb_tests.sv",
+    "tb/xlat_tb.sv",
+    "tests/bench/xlat_extra_tests.sv",
+    "tests/bench/xlat_extra_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=record_queue"]
+
 # Modes
 [[mode]]
 name = "func"
