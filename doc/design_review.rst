@@ -566,6 +566,31 @@ with their reason. The design did not change.
      - ``fields_q``, ``header_partial_q`` and ``delta_partial_q``, which have no reset, keep their values through a reset until the next translation, and so do the header, checksum and delta registers behind them.
      - No port can show it. Only an exception head written in that time carries the old values, and the patch and insert aligner never read those fields of an exception head. Proof: ``make proof-gate``, the fields of exception heads changed freely leave the payload end's outputs equal (115 s), and the mutated translator gives the same header valid flag, and the same header, delta and TCP flag for every translated head (13 s); the translator alone differs.
 
+One-line faults seen at the ports
+---------------------------------
+
+A one-line fault given with the place where it shows, the ports of
+``xlat``, is answered by the test that was missing, with the fault kept as
+a bad case. The released testbench is frozen, so such a test is a run of
+the added bench in tests/bench, whose class extends the released bench's
+and keeps all its checks. ``make extra-bench`` runs it in both simulators,
+``make extra-bench-bad`` runs its bad cases, and the sign-off
+configurations list it, so the coverage and mutant checks count it. The
+design did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 36 36
+
+   * - ID
+     - Place and fault
+     - What it changes
+     - Answer
+   * - P1
+     - ``rtl/xlat_parser.sv:380``, ``record_pop && entry_valid_q[1]`` written ``record_pop || entry_valid_q[1]`` in the load of the record queue's entry 0
+     - While the queue holds two records and neither is taken, entry 0 loads the newer record, so the older packet leaves with the newer one's user field. The queue is in that state when a three-beat IPv6 packet paused before its last beat, which holds the TEID, or a two-beat IPv4 one paused for two cycles or more, is followed straight by a one-beat packet: the first still waits for its lookup result two cycles after the second has pushed its record. In every other run of the bench each record is taken by the cycle after the next push.
+     - Test: ``record_queue`` of the added bench sends 48 such pairs (65 and 96 bytes in the four IPv6 formats, 33 and 64 bytes in the four IPv4 ones, each followed by 1, 14 or 32 bytes), the second packet with the first one's user field inverted, then eight translated packets. The queue holds two records with neither taken in 42 of the pairs (seed 1). Bad case ``bench_record_load_mutant``, which fails at the egress user check, also with the RTL's assertions left out (r29).
+
 Surviving mutants
 -----------------
 

@@ -303,10 +303,30 @@ router's markers after detailed routing.
      - 7,270
      - 41,711
      - r27_closing_run.rst
+   * - r28
+     - make signoff with ``--record`` from a clean clone of a commit that put the record queue's pairs into the frozen bench's ``exceptions`` run (not kept): the lock check failed for xlat, xlat_fast and xlat_ecn on the two changed frozen files, every other check of the three passed; stopped before the monitor and derivative sign-off runs; layouts those of r27
+     - +78.0
+     - 0
+     - +7.9
+     - 92
+     - 0
+     - 7,270
+     - 41,711
+     - r28_frozen_bench.rst
+   * - r29
+     - closing run, make signoff with ``--record`` from a clean clone of 960aa10 with the added bench: SIGNOFF PASS for all five configurations, 72 of 73 own steps, the one failure the derivative's clock check in signoff/pending; figures of the 1.0 GHz layout, layouts those of r27
+     - +78.0
+     - 0
+     - +7.9
+     - 92
+     - 0
+     - 7,270
+     - 41,711
+     - r29_added_bench.rst
 
 ``signoff.csv`` is generated: the sign-off command writes it in a run with
 ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), here run r11 for
 ``xlat``, run r13 for ``xlat_monitor``, run r16 for ``xlat_fast`` and run
 r20 for ``xlat_ecn`` and run r24 for ``xlat_compact``, and later runs are held to its figures. Run r27
 wrote every row again, for the layouts built from the repaired register file. Run r14 renewed the bench figures of both with the new testbench,
-and they came out unchanged, as did run r22's for all four.
+and they came out unchanged, as did run r22's for all four. Run r29 wrote every row again, and none changed.
